@@ -3,7 +3,8 @@
 // every remaining difference is ORed into one registered flag. Lane bits of a
 // target count only while either word shows that target's egress valid.
 // Beside the flag we register whether the difference is exactly the announced
-// flip, whether a flip was announced, and a syndrome for the mismatch log.
+// flip, whether a flip was announced, and a syndrome for the mismatch log, and
+// these three leave the slice one cycle after the flag.
 //
 // The flips act only in a tagged cycle, so we reduce the word twice in
 // parallel, once as it is and once with the flips applied, and let the test
@@ -146,17 +147,37 @@ module slice_compare (
   assign test_tagged = shadow_word[77] || shadow_word[155] || shadow_word[233] || shadow_word[311];
   assign flip_applied = test_tagged && announced_enable;
 
+  // First stage
+  logic        exact_result;
+  logic        test_result;
+  logic [21:0] syndrome_result;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmp_flag <= 1'b0;
+      exact_result <= 1'b0;
+      test_result <= 1'b0;
+      syndrome_result <= '0;
+    end else begin
+      cmp_flag <= test_tagged ? |syndrome_flipped[5:0] : |syndrome_raw[5:0];
+      exact_result <= flip_applied && exact_flipped;
+      test_result <= flip_applied;
+      syndrome_result <= test_tagged ? syndrome_flipped : syndrome_raw;
+    end
+  end
+
+  // The exact, test and syndrome results leave through a second register, so
+  // the wire to the safety partition has a whole cycle. The flag stays a
+  // single register and reaches the partition a cycle ahead of them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       cmp_exact <= 1'b0;
       cmp_test <= 1'b0;
       cmp_syndrome <= '0;
     end else begin
-      cmp_flag <= test_tagged ? |syndrome_flipped[5:0] : |syndrome_raw[5:0];
-      cmp_exact <= flip_applied && exact_flipped;
-      cmp_test <= flip_applied;
-      cmp_syndrome <= test_tagged ? syndrome_flipped : syndrome_raw;
+      cmp_exact <= exact_result;
+      cmp_test <= test_result;
+      cmp_syndrome <= syndrome_result;
     end
   end
 

@@ -1,7 +1,9 @@
 // Safety partition: fault collector, self-test injector, mismatch log and
-// ring node 1. The slice flags are registered at the partition edge, and a
-// mismatch takes two more edges to reach fault_*, one into the collector's
-// status and one into the output register.
+// ring node 1. The slice flags are registered at the partition edge and once
+// more, to meet the slices' exact, test and syndrome results, which leave
+// their slice a cycle after the flag. A mismatch then takes two more edges to
+// reach fault_*, one into the collector's status and one into the output
+// register.
 module sxb_safety (
   input  logic        clk,
   input  logic        rst_n,
@@ -58,6 +60,7 @@ module sxb_safety (
   logic [3:0]  route_error_q;
   logic [3:0]  credit_error_q;
   logic        agree_fault_q;
+  logic [3:0]  flag_aligned;
 
   // Local reset, taken from a register because it fans out to every unit
   logic reset_n;
@@ -69,6 +72,7 @@ module sxb_safety (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       flag_q <= '0;
+      flag_aligned <= '0;
       exact_q <= '0;
       test_q <= '0;
       route_error_q <= '0;
@@ -76,6 +80,7 @@ module sxb_safety (
       agree_fault_q <= 1'b0;
     end else begin
       flag_q <= cmp_flag;
+      flag_aligned <= flag_q;
       exact_q <= cmp_exact;
       test_q <= cmp_test;
       route_error_q <= route_error;
@@ -154,7 +159,7 @@ module sxb_safety (
     .command_data      (command_data),
     .command_pattern   (command_pattern),
     .inject_pending    (inject_pending),
-    .cmp_flag          (flag_q),
+    .cmp_flag          (flag_aligned),
     .cmp_exact         (exact_q),
     .cmp_test          (test_q),
     .test_valid        (test_valid),
@@ -178,7 +183,7 @@ module sxb_safety (
     .clk           (clk),
     .rst_n         (reset_n),
     .scan_en       (scan_en),
-    .cmp_flag      (flag_q),
+    .cmp_flag      (flag_aligned),
     .cmp_exact     (exact_q),
     .cmp_test      (test_q),
     .cmp_syndrome  (syndrome_q),

@@ -179,7 +179,8 @@ module slice_tb;
   int          seen_cycle [$];
   logic [75:0] seen_lane [$];
 
-  // Compare outputs expected in each cycle, zero where nothing is planned
+  // Compare outputs expected in each cycle, zero where nothing is planned. The flag is due one
+  // cycle after the compare, and exact, test and syndrome a cycle after the flag.
   typedef struct packed {
     logic        flag;
     logic        exact;
@@ -187,7 +188,8 @@ module slice_tb;
     logic [21:0] syndrome;
   } compare_t;
 
-  compare_t    compare_plan [int];
+  logic        flag_plan [int];
+  compare_t    result_plan [int];
   int          compare_checks = 0;
 
   // Lane 0 of a beat; its header nibble does not hold the destination
@@ -358,14 +360,17 @@ module slice_tb;
         seen_target.push_back(j);
         seen_cycle.push_back(int'(cycle));
         seen_lane.push_back(out_lane[76*j +: 76]);
-        compare_plan[int'(cycle) + SHADOW_DELAY + 1] = expected_compare(j);
+        expected = expected_compare(j);
+        flag_plan[int'(cycle) + SHADOW_DELAY + 1] = expected.flag;
+        result_plan[int'(cycle) + SHADOW_DELAY + 2] = expected;
       end
     end
-    expected = compare_plan.exists(int'(cycle)) ? compare_plan[int'(cycle)] : '0;
+    expected = result_plan.exists(int'(cycle)) ? result_plan[int'(cycle)] : '0;
+    expected.flag = flag_plan.exists(int'(cycle)) ? flag_plan[int'(cycle)] : 1'b0;
     actual = {cmp_flag, cmp_exact, cmp_test, cmp_syndrome};
     check(actual == expected, $sformatf("flag %b exact %b test %b syndrome %h, expected %b %b %b %h", cmp_flag, cmp_exact,
                                         cmp_test, cmp_syndrome, expected.flag, expected.exact, expected.test, expected.syndrome));
-    if (compare_plan.exists(int'(cycle))) begin
+    if (result_plan.exists(int'(cycle))) begin
       compare_checks++;
     end
     check(!route_error && !credit_error, $sformatf("route_error %b, credit_error %b", route_error, credit_error));
