@@ -4,7 +4,8 @@
 module safety_tb;
 
   // Figures of the specification that the checks use
-  localparam int FLAG_TO_FAULT = 3;
+  localparam int FLAG_TO_FAULT = 4;
+  localparam int ERROR_TO_FAULT = 3;
   localparam int RESET_TO_CLEAR = 2;
   localparam int TEST_WINDOW = 64;
   localparam int COMPARED_BITS = 337;
@@ -188,7 +189,7 @@ module safety_tb;
     return value;
   endfunction
 
-  // Planned slice inputs
+  // Planned slice inputs, each entry a compare cycle as the slices resolve it
   typedef struct packed {
     logic [3:0]  flag;
     logic [3:0]  exact;
@@ -200,6 +201,7 @@ module safety_tb;
   } drive_t;
 
   drive_t      plan [int];
+  drive_t      results_due = '0;
   logic [3:0]  hold_route = '0;
   logic [3:0]  hold_credit = '0;
   logic        hold_agree = 1'b0;
@@ -362,10 +364,13 @@ module safety_tb;
       stream_number++;
     end
 
+    // A slice registers its exact, test and syndrome results twice and its flag once, so they
+    // reach the partition a cycle after the flag
     cmp_flag = entry.flag;
-    cmp_exact = entry.exact;
-    cmp_test = entry.test;
-    cmp_syndrome = entry.syndrome;
+    cmp_exact = results_due.exact;
+    cmp_test = results_due.test;
+    cmp_syndrome = results_due.syndrome;
+    results_due = entry;
     route_error = entry.route;
     credit_error = entry.credit;
     agree_fault = entry.agree;
@@ -465,11 +470,15 @@ module safety_tb;
   endfunction
 
   // Fault outputs against their sources
+  function automatic int to_fault(input int bit_index);
+    return bit_index == MISMATCH ? FLAG_TO_FAULT : ERROR_TO_FAULT;
+  endfunction
+
   function automatic void check_faults(input int at);
     bit         quiet;
     logic [4:0] due;
     logic [4:0] agree_recent;
-    quiet = at >= reset_start + RESET_TO_CLEAR && (reset_end < 0 || at <= reset_end + FLAG_TO_FAULT);
+    quiet = at >= reset_start + RESET_TO_CLEAR && (reset_end < 0 || at <= reset_end + ERROR_TO_FAULT);
     if (at < reset_start + RESET_TO_CLEAR && reset_start == 0) begin
       last_status = fault_status;
       return;
@@ -485,16 +494,19 @@ module safety_tb;
       return;
     end
 
-    due = source_at.exists(at - FLAG_TO_FAULT) ? source_at[at - FLAG_TO_FAULT] : 5'd0;
+    due = source_at.exists(at - ERROR_TO_FAULT) ? source_at[at - ERROR_TO_FAULT] & 5'b11110 : 5'd0;
+    if (source_at.exists(at - FLAG_TO_FAULT)) begin
+      due[MISMATCH] = source_at[at - FLAG_TO_FAULT][MISMATCH];
+    end
     agree_recent = '0;
-    for (int d = 1; d <= FLAG_TO_FAULT; d++) begin
+    for (int d = 1; d <= ERROR_TO_FAULT; d++) begin
       if (source_at.exists(at - d)) begin
         agree_recent = agree_recent | source_at[at - d];
       end
     end
     for (int b = 0; b < 5; b++) begin
       if (due[b]) begin
-        check(fault_status[b], $sformatf("source of cycle %0d missing from fault_status bit %0d", at - FLAG_TO_FAULT, b));
+        check(fault_status[b], $sformatf("source of cycle %0d missing from fault_status bit %0d", at - to_fault(b), b));
       end
       if (must_stay[b]) begin
         check(fault_status[b], $sformatf("fault_status bit %0d fell while its source was held", b));
@@ -507,7 +519,7 @@ module safety_tb;
         end else if (b == DISAGREE) begin
           check(agree_recent[b], "fault_status bit 3 rose without agree_fault in the three cycles before");
         end else begin
-          check(due[b], $sformatf("fault_status bit %0d rose without a source in cycle %0d", b, at - FLAG_TO_FAULT));
+          check(due[b], $sformatf("fault_status bit %0d rose without a source in cycle %0d", b, at - to_fault(b)));
         end
       end
       if (!fault_status[b] && last_status[b]) begin
@@ -709,8 +721,8 @@ module safety_tb;
       CREDIT: plan_error(at, 4'd0, 4'(1 << slice), 1'b0);
       default: fail("no direct source for that fault bit");
     endcase
-    wait_until(at + FLAG_TO_FAULT);
-    check(fault_status[bit_index], $sformatf("fault_status bit %0d not set %0d edges after its source", bit_index, FLAG_TO_FAULT));
+    wait_until(at + to_fault(bit_index));
+    check(fault_status[bit_index], $sformatf("fault_status bit %0d not set %0d edges after its source", bit_index, to_fault(bit_index)));
   endtask
 
   // Fabric reset, changed at a falling edge
@@ -1063,8 +1075,8 @@ module safety_tb;
     // First cycle after reset
     at = int'(cycle) + 1;
     plan_error(at, 4'b0100, 4'd0, 1'b0);
-    wait_until(at + FLAG_TO_FAULT);
-    check(fault_rise[ROUTE] == at + FLAG_TO_FAULT, $sformatf("route error in the first cycle after the reset reached fault_status in cycle %0d",
+    wait_until(at + ERROR_TO_FAULT);
+    check(fault_rise[ROUTE] == at + ERROR_TO_FAULT, $sformatf("route error in the first cycle after the reset reached fault_status in cycle %0d",
                                                                fault_rise[ROUTE]));
     check(fault_alarm, "fabric mask survived the fabric reset");
 
