@@ -631,9 +631,10 @@ class Fabric:
         if not (flag or announced):
             return
         result = {"flag": flag, "exact": exact, "test": announced, "syndrome": syndrome_of(diff)}
-        # The egress register holds the word from cycle t = now + 1. Flag at t+D+1, safety register
-        # t+D+2, collector t+D+3 (set on the edge that ends cycle t+D+2), fault output t+D+4.
-        self._at(self.cycle + self.shadow_delay + 3, lambda: self._collect(result))
+        # The egress register holds the word from cycle t = now + 1. Flag at t+D+1, exact, test and
+        # syndrome at t+D+2, safety edge register t+D+2 and the flag's second one t+D+3, collector
+        # t+D+4 (set on the edge that ends cycle t+D+3), fault output t+D+5.
+        self._at(self.cycle + self.shadow_delay + 4, lambda: self._collect(result))
 
     def _collect(self, result):
         injector = self.injector
@@ -701,4 +702,4 @@ def full_rate_credits(turnaround):
 
 def mismatch_latency(shadow_delay=SHADOW_DELAY):
     """Cycles from the primary beat leaving its slice to fault_* on the pins."""
-    return shadow_delay + 4
+    return shadow_delay + 5

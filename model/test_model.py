@@ -721,7 +721,8 @@ def test_sensor_readings_advance_together():
 def test_latency_bounds_of_the_bench():
     assert bench_parameter("LATENCY_BOUND") == m.LATENCY_BOUND
     assert bench_parameter("SHADOW_DELAY") == m.SHADOW_DELAY
-    assert m.mismatch_latency() <= m.SHADOW_DELAY + 5
+    assert bench_parameter("MISMATCH_LATENCY") == m.mismatch_latency()
+    assert m.mismatch_latency() == m.SHADOW_DELAY + 5 <= m.LATENCY_BOUND
 
 
 # Whole route table

@@ -7,6 +7,7 @@ module sxb_tb;
   // Figures of the specification that the checks use
   localparam int SHADOW_DELAY = 1;
   localparam int LATENCY_BOUND = 7;
+  localparam int MISMATCH_LATENCY = 6;
   localparam int BUFFER_DEPTH = 8;
   localparam int MAX_TARGET_CREDITS = 16;
   localparam int FEEDTHROUGH_STAGES = 2;
@@ -1938,8 +1939,9 @@ module sxb_tb;
     arrival = arrival_cycle[2];
     $display("selftest: test beat left its slice in cycle %0d, fault_status bit 0 in cycle %0d", arrival, fault_rise[FAULT_MISMATCH]);
     $display("FIGURE fault_latency_cycles %0d", fault_rise[FAULT_MISMATCH] - arrival);
-    check(fault_rise[FAULT_MISMATCH] - arrival <= SHADOW_DELAY + 5 && fault_rise[FAULT_MISMATCH] - arrival >= 5,
-          $sformatf("a second difference in a tagged cycle took %0d cycles to fault_status", fault_rise[FAULT_MISMATCH] - arrival));
+    check(fault_rise[FAULT_MISMATCH] - arrival == MISMATCH_LATENCY && MISMATCH_LATENCY <= SHADOW_DELAY + 5 && MISMATCH_LATENCY <= LATENCY_BOUND,
+          $sformatf("a second difference in a tagged cycle took %0d cycles to fault_status, expected %0d", fault_rise[FAULT_MISMATCH] - arrival,
+                    MISMATCH_LATENCY));
     safety_idle();
     ring_poll(INJECT_STATUS, 32'h0100_0000, 32'h0, 40, data);
     check(fault_status == 5'b00001, $sformatf("fault_status %b after a second difference", fault_status));
@@ -1965,8 +1967,8 @@ module sxb_tb;
     arrival = arrival_cycle[3];
     $display("selftest: untagged test beat left its slice in cycle %0d, fault_status bit 0 in cycle %0d", arrival, fault_rise[FAULT_MISMATCH]);
     $display("FIGURE extra_flip_latency_cycles %0d", fault_rise[FAULT_MISMATCH] - arrival);
-    check(fault_rise[FAULT_MISMATCH] - arrival <= SHADOW_DELAY + 5 && fault_rise[FAULT_MISMATCH] - arrival >= 5,
-          $sformatf("the extra flip alone took %0d cycles to fault_status", fault_rise[FAULT_MISMATCH] - arrival));
+    check(fault_rise[FAULT_MISMATCH] - arrival == MISMATCH_LATENCY,
+          $sformatf("the extra flip alone took %0d cycles to fault_status, expected %0d", fault_rise[FAULT_MISMATCH] - arrival, MISMATCH_LATENCY));
     safety_idle();
     ring_poll(INJECT_STATUS, 32'h0100_0000, 32'h0, 40, data);
     check(fault_status == 5'b00001, $sformatf("fault_status %b after the extra flip alone", fault_status));
