@@ -750,7 +750,11 @@ in which either copy's egress valid for j is set. For example, bit 17 is data
 bit 17 of target 0's lane, bit 155 is target 1's test tag and bit 318 is the
 grant of initiator 1 to target 1.
 
-Each slice registers these compare results one cycle after the compare.
+Each slice drives ``cmp_flag`` from its register one cycle after the compare.
+``cmp_exact``, ``cmp_test`` and ``cmp_syndrome`` pass a second register and
+follow two cycles after the compare, one cycle behind the flag of the same
+compare. The safety partition registers the flag twice, so its collector and
+injector take the four outputs of one compare together.
 
 .. list-table::
    :header-rows: 1
@@ -816,6 +820,10 @@ Fault bits
 ``fault_status[4:0]`` shows the sticky status bits whatever the mask, and
 ``fault_alarm`` is the OR of the unmasked ones. Both are registered in the
 safety partition and cleared by ``rst_n``.
+
+A lockstep mismatch sets ``fault_status[0]`` D+5 cycles after the primary beat
+leaves its slice, where D is ``SHADOW_DELAY``. That is 6 cycles at D = 1, and
+the requirement allows 7. A mismatch in a self-test cycle takes the same time.
 
 Mismatch log record
 ===================

@@ -361,7 +361,12 @@ case).
 The comparator XORs the 337-bit compared word of both copies (egress lanes,
 valids and test tags, grants, initiator credits and ``route_error``, laid out
 in the interface document) and ORs the result into one registered flag in
-one cycle.
+one cycle. The other compare results (``cmp_exact``, ``cmp_test`` and
+``cmp_syndrome``) are registered in the same cycle and then once more before
+they leave the slice, so they reach the safety partition one cycle after the
+flag. The partition delays its edge copy of each flag by one register, and the
+fault collector, the injector and the mismatch log see every slice's flag in
+the same cycle as its other results.
 
 .. list-table::
    :header-rows: 1
@@ -375,17 +380,37 @@ one cycle.
      - The shadow's beat is in its egress register and the delayed primary
        word is at the comparator.
    * - t+D+1
-     - ``cmp_flag`` is registered in the slice.
+     - ``cmp_flag`` and the first copies of the other results are registered
+       in the slice.
    * - t+D+2
-     - It is registered at the safety partition's edge.
+     - ``cmp_flag`` is registered at the safety partition's edge, and
+       ``cmp_exact``, ``cmp_test`` and ``cmp_syndrome`` in their second
+       register in the slice.
    * - t+D+3
-     - Fault status is set in the fault collector.
+     - The flag is registered a second time in the safety partition, and the
+       other results at its edge.
    * - t+D+4
+     - Fault status is set in the fault collector.
+   * - t+D+5
      - The fault output register drives ``fault_*`` through the top's port
        buffers.
 
-A mismatch therefore reaches ``fault_*`` D+4 cycles after the primary beat
-leaves its slice, against the bound of D+5 (5 cycles against 6 at D = 1).
+A mismatch therefore reaches ``fault_*`` D+5 cycles after the primary beat
+leaves its slice, which is the bound of D+5 and, at D = 1, 6 cycles against
+the requirement's 7.
+
+The compare results used to leave the slice after one register and be taken
+by the safety partition's edge registers in the next cycle, with 281.25 ps of
+the period inside the slice and 187.5 ps inside the partition. Sign-off of
+slice route 4 missed the output budget of ``cmp_syndrome[11]`` by 25.5 ps at
+SS (run record *Slice route 4*). Sign-off of safety route 5 missed hold by
+14.0 ps at FF from ``cmp_syndrome[63]`` to ``syndrome_q[63]`` on 88 endpoints,
+and with 187.5 ps and the 5% clock derates no placement of those registers
+meets setup at SS and hold at FF together (run record *Safety route 5*). The
+second register in the slice gives the wire between the partitions a whole
+cycle. We kept ``cmp_flag`` at one register, because the requirements resolve
+the compare in one cycle to one registered flag, and paid the cycle that the
+bound of D+5 left.
 
 The top also checks that the four slices agree on their valid and credit
 outputs (``top_slice_agree``, fault bit 3). The header index and valid are
@@ -424,7 +449,10 @@ The extra flip (``flip_extra_enable``, ``flip_extra_index``) inverts a second
 bit without announcing it, with or without the announced flip, and stands for
 an upset in a test. Beside the flag the slice registers ``cmp_test`` (an
 announced flip was applied) and ``cmp_exact`` (the difference is exactly the
-announced bit). The injector marks the bit proven only when every slice shows
+announced bit). Both pass a second register in the slice, with the syndrome,
+and meet the flag again in the safety partition after its second flag
+register (see Delayed lockstep), so a self-test outcome and its log record
+come one cycle after those of a comparator with a single register. The injector marks the bit proven only when every slice shows
 ``cmp_test``, ``cmp_flag`` and ``cmp_exact``. Expected mismatches are not
 logged. Lane bits of target j are compared only while a valid for j is set,
 so they can only be proven with a pattern routed to target j. Valid, tag,
@@ -435,7 +463,7 @@ together, so an upset that sets ``cmp_exact`` alone cannot hide a mismatch.
 A real mismatch during a self-test cycle is never hidden by the expected
 one. If an upset or the extra flip adds any other difference, ``cmp_exact``
 stays low. The collector then reports a lockstep mismatch (fault bit 0)
-within the same D+4 cycles and logs it with the tagged-cycle bit set, and the
+within the same D+5 cycles and logs it with the tagged-cycle bit set, and the
 bit is not proven. A test beat without the announced flip gives an untagged
 compare cycle, so any flag in it is a real mismatch.
 
@@ -976,9 +1004,9 @@ move the count.
      - 11,500, 1,040
      - 12,200, 1,110
    * - Mismatch to ``fault_*`` (bound)
-     - 5 (6)
-     - 6 (7)
-     - 7 (8)
+     - 6 (6)
+     - 7 (7)
+     - 8 (8)
    * - Time between the copies
      - 0.94 ns
      - 1.88 ns

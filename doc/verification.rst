@@ -140,7 +140,7 @@ The runs are listed in the design description of each level
        ``route_error`` bits) must each prove their bit, with ``INJECT_STATUS``, the proven
        record and each slice's flag count in agreement and no record logged.
        A test beat held behind traffic with an extra flip must give fault
-       bit 0 within 5 to D+5 cycles of leaving its slice, prove nothing, fail
+       bit 0 exactly D+5 cycles (6 at D = 1) after leaving its slice, prove nothing, fail
        nothing and log one record. An extra flip without the announced flip
        must give fault bit 0 in the same time. With the flip settings left on, traffic beats
        must not be flipped. The test-slot cases described below follow. Two phases of equal traffic, the second with
@@ -408,10 +408,10 @@ Slice partition bench
 A bench of one slice alone (``tb/slice_tb.sv``, an extra bench of the slice
 level) drives the slice's ports cycle by cycle, with its own initiators and
 targets at the slice's lane. It checks every beat's lane, target and order,
-every initiator credit, and ``cmp_flag``, ``cmp_exact``, ``cmp_test`` and
-``cmp_syndrome`` in every cycle against the value that the specification gives
-D+1 cycles after a test beat leaves the egress register (zero in every other
-cycle). Its two runs are these.
+every initiator credit, and the compare outputs in every cycle against the
+values that the specification gives after a test beat leaves the egress
+register, ``cmp_flag`` D+1 cycles after it and ``cmp_exact``, ``cmp_test`` and
+``cmp_syndrome`` D+2 cycles after it (zero in every other cycle). Its two runs are these.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +453,10 @@ Safety partition bench
 The bench of the safety partition alone (``tb/safety_tb.sv``, an extra
 bench of the safety level) drives the partition's compare, error and agreement
 inputs directly, so it presents the cases in which the four slices disagree,
-which the top bench cannot reach. Its five runs are ``faults`` (each source
+which the top bench cannot reach. It drives each slice's ``cmp_exact``,
+``cmp_test`` and ``cmp_syndrome`` one cycle after that slice's flag, as the
+slices do, and expects a flag on ``fault_status`` 4 edges after it and the
+route, credit and agreement errors 3 edges after theirs. Its five runs are ``faults`` (each source
 per slice, mask, clear, both resets alone and the first input after each),
 ``selftest`` (the pattern table, proofs with slices answering in one cycle or
 spread over the window, disagreeing slices, a window with no tagged cycle, an
@@ -476,7 +479,8 @@ are identical, so the lockstep difference is exactly what the flips make of
 the compared word. Ring commands take effect in the cycle in which they are
 applied. Its tests (``model/test_model.py``) run in CI and read the bench's
 constants from ``tb/sxb_tb.sv``, so the arrival hashes, credit cases, route
-codewords and log syndromes in the bench are the model's own. The codewords of
+codewords, log syndromes and the mismatch latency in the bench are the model's
+own. The codewords of
 the lookup-port cases are derived in the bench from the phase and initiator.
 A model test repeats those formulas and checks that every entry is used once,
 that the model's decoder corrects each single error back to its target, that

@@ -27,7 +27,7 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 | Global route overflow | none | safety 0, slice 0, top 0 (top route 5 after 33 rounds with the 6 um channel above the safety partition) | safety route 5, slice route 4, top route 5 | baf48da, 0b998ff, 0072979 |
 | Sustained throughput per target | at least 0.99 beats per cycle | 1.000 | bench `+test=workload` | 0072979 |
 | Ingress to egress, no contention | at most 7 cycles | 6 | bench `+test=workload` | 0072979 |
-| Mismatch to `fault_*` after the beat leaves its slice | at most 7 cycles (D+5 = 6 at D = 1) | 5 | bench `+test=selftest` | 0072979 |
+| Mismatch to `fault_*` after the beat leaves its slice | at most 7 cycles (D+5 = 6 at D = 1) | 6, with the compare results' second register stage | bench `+test=selftest` | e4a7ac4 |
 | Feedthrough | exactly 2 cycles, bit order kept | 2 cycles, all 288 bits in order and not inverted through two flops clocked by `clk`, on the top's final netlist | bench `+test=feedthrough`, `make feedthrough-check` (top route 5) | 0072979 |
 | Slice size (planned) | about 39,400 cells at D = 1 (first estimate 23,000) | 39,713 cells (flow synthesis, D = 1, with the flip-register copies) | slice route 4 | 0b998ff |
 | Safety partition size (planned) | about 7,000 cells (first estimate 19,000) | 6,984 cells | synthesis | not recorded |
