@@ -614,6 +614,12 @@ ring reset afterwards (every slice's ``STATUS`` must count route errors) only
 adds a failure, and the bench with it passes the bench check at all three
 levels (commit 009d21c).
 
+The second register stage of the compare results (run record *Slice compare
+3*) redrew the mutants of the comparator. The slice and the safety partition
+keep the figures and survivors above. The top catches 28 of 30 and 20 of 20,
+and the comparator's ``|target_announced`` mutant is no longer in its draw, so
+its survivors are the clock gate and the agreement check below.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 36 54

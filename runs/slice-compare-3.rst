@@ -65,15 +65,31 @@ Function checks
          note: all: 86.7% by the design's own bench alone, which is what binds at a release
          note: survivor 29 (all): rtl/safety_ring_node.sv:248: u_ring_node.apply_count[0] inverted in 'apply_count <= apply_count + 3'd1;', ...
 
-The survivors are the three of the verification document's list (the shadow
-scrubber's correctable test, the slice node's acknowledge and the safety
-node's apply counter). One mutant of the slice's draw falls on the new
+``signoff run signoff/sxb_top.toml -j 2 --only mutants``::
+
+   PASS  mutants      2 of 2 items passed, 828 s
+         note: survivor 1 (all): rtl/sxb_clock_gate.sv:9: ... inverted at pin CLK of u_slice1.u_shadow.g_buffer[3].u_buffer.g_entry[7].u_gate.u_icg
+         note: survivor 18 (all): rtl/top_slice_agree.sv:26: 'valid_q[4*k +: 4] != valid_q[3:0]' stuck at 0 in ...
+
+``signoff run signoff/sxb_slice.toml -j 1 --only coverage``::
+
+   PASS  coverage     3 of 3 items passed, 166 s
+
+``signoff run signoff/sxb_safety.toml -j 2 --only coverage``::
+
+   PASS  coverage     3 of 3 items passed, 160 s
+
+The survivors are those of the verification document's list (the shadow
+scrubber's correctable test, the slice node's acknowledge, the safety node's
+apply counter, and at the top a buffer entry's clock gate and the agreement
+check's valid compare). One mutant of the slice's draw falls on the new
 registers (number 90, the second-stage ``cmp_test`` inverted), and the top
 bench's ``clockstop`` run catches it.
+
 The safety bench's ``faults`` run prints ``FIGURE flag_to_fault_cycles 4``,
 and the slice bench's ``testbeats`` run checks 11 compare results for its 11
-test beats. The reference model's tests pass (34). Before the bench change,
-the slice bench failed on the unchanged comparator as it should::
+test beats. The reference model's tests pass (34). The new slice bench fails
+on the comparator of slice compare 2, as it should::
 
    ERROR cycle 185: flag 1 exact 1 test 1 syndrome 020002, expected 1 0 0 000000
    ERROR cycle 186: flag 0 exact 0 test 0 syndrome 000000, expected 0 1 1 020002
@@ -96,6 +112,15 @@ the slice bench failed on the unchanged comparator as it should::
    * - safety mutants caught, all modules and control logic
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
+   * - top mutants caught, all modules and control logic
+     - 27 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - slice coverage, lines and branches
+     - 287 of 287, 73 of 73 (slice compare 2)
+     - 296 of 296, 75 of 75
+   * - safety coverage, lines and branches
+     - 351 of 351, 149 of 149 (verification document)
+     - 353 of 353, 149 of 149
    * - slice cells (flow synthesis)
      - 39,713 (slice route 4)
      - 39,766
@@ -110,7 +135,7 @@ the flag register 4 to the safety partition.
 Not run
 -------
 
-Coverage, gate simulation and equivalence were not run on the new RTL, and
+Gate simulation and equivalence were not run on the new RTL, and
 neither was any stage after synthesis. The partition budgets of the compare
 ports still give 70% of the period outside the slice and 80% outside the
 safety partition, which no longer matches two register stages with a wire
