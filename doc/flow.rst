@@ -169,11 +169,17 @@ the clock tree is built.
    * - slice fabric inputs
      - 328 ps (35%)
      - 5 ns (50%)
-   * - slice ``cmp_*``, ``route_error``, ``credit_error`` outputs
+   * - slice ``cmp_flag``, ``route_error``, ``credit_error`` outputs
      - 656.25 ps (70%)
      - 5 ns (50%)
-   * - safety ``cmp_*``, ``route_error*``, ``credit_error*`` inputs
+   * - slice ``cmp_exact``, ``cmp_test``, ``cmp_syndrome`` outputs
+     - 703.125 ps (75%)
+     - 5 ns (50%)
+   * - safety ``cmp_flag``, ``route_error*``, ``credit_error*`` inputs
      - 750 ps (80%)
+     - 5 ns (50%)
+   * - safety ``cmp_exact``, ``cmp_test``, ``cmp_syndrome`` inputs
+     - 703.125 ps (75%)
      - 5 ns (50%)
    * - other partition fabric ports
      - 468.75 ps (50%)
@@ -479,7 +485,10 @@ them 90.6 ps short of setup at the start of global route, so the tree stage
 has none. The ECO stage has none either. There, in the first ECO run of
 safety route 4, it added 46 buffers at those inputs, the legalizer moved them
 up to 29.6 um to find room in the full rows, and their new wires took setup
-from +7.2 to -84.8 ps at SS.
+from +7.2 to -84.8 ps at SS. Those inputs now come from the slice's second
+register stage and keep 234.375 ps inside the partition (specification,
+Partition timing budgets), which leaves hold repair room for one or two
+plain buffers.
 
 Top clock tree
 ==============

@@ -210,12 +210,18 @@ SDC files and timing models hold.
    * - slice ``clk`` inputs
      - 328.1 ps (35%)
      - 609.4 ps
-   * - slice ``cmp_*``, ``route_error``, ``credit_error``
+   * - slice ``cmp_flag``, ``route_error``, ``credit_error``
      - 656.25 ps (70%)
      - 281.25 ps
-   * - safety ``cmp_*``, ``route_error``, ``credit_error``
+   * - slice ``cmp_exact``, ``cmp_test``, ``cmp_syndrome``
+     - 703.125 ps (75%)
+     - 234.375 ps
+   * - safety ``cmp_flag``, ``route_error``, ``credit_error``
      - 750 ps (80%)
      - 187.5 ps
+   * - safety ``cmp_exact``, ``cmp_test``, ``cmp_syndrome``
+     - 703.125 ps (75%)
+     - 234.375 ps
    * - other slice ``clk`` outputs, safety ``clk`` inputs and outputs
      - 468.75 ps (50%)
      - 468.75 ps

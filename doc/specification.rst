@@ -898,6 +898,15 @@ share also holds what lies beyond the top.
   buffer the pins into its capture registers. The slice's outputs therefore
   carry 656.25 ps and the safety partition's inputs 750 ps, and
   656.25 + 750 - 937.5 = 468.75 ps is left to the top.
+  That split holds for ``cmp_flag`` and the error flags. ``cmp_exact``,
+  ``cmp_test`` and ``cmp_syndrome`` leave the slice from a second register
+  stage that can sit at its pins (see Delayed lockstep), so each side
+  keeps a quarter of the period and both external delays are 703.125 ps.
+  The 187.5 ps that the safety partition kept before left no room for hold
+  repair. At sign-off of safety route 5 the syndrome inputs missed hold by
+  14.0 ps at FF, and one plain hold buffer would have taken their setup at
+  SS to about zero (run record *Safety route 5*). The slice's syndrome
+  outputs of slice route 4 missed their 281.25 ps by 25.5 ps at SS.
 * The ring passes from the safety partition through slices 3 to 0 with only
   top wiring between nodes. A node's ring registers sit near its pins and
   used well under 1 ns of the period in the partitions' last runs, so each
@@ -916,12 +925,18 @@ share also holds what lies beyond the top.
    * - slice ``clk`` inputs
      - 328 ps (35%)
      - 609 ps
-   * - slice ``cmp_*``, ``route_error``, ``credit_error``
+   * - slice ``cmp_flag``, ``route_error``, ``credit_error``
      - 656.25 ps (70%)
      - 281.25 ps
-   * - safety ``cmp_*``, ``route_error``, ``credit_error``
+   * - slice ``cmp_exact``, ``cmp_test``, ``cmp_syndrome``
+     - 703.125 ps (75%)
+     - 234.375 ps
+   * - safety ``cmp_flag``, ``route_error``, ``credit_error``
      - 750 ps (80%)
      - 187.5 ps
+   * - safety ``cmp_exact``, ``cmp_test``, ``cmp_syndrome``
+     - 703.125 ps (75%)
+     - 234.375 ps
    * - other ``clk`` inputs and outputs
      - 468.75 ps (50%)
      - 468.75 ps

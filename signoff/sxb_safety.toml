@@ -33,8 +33,9 @@ name = "vt_monitor"
 model = ["views/vt_monitor.v"]
 
 # Partition budgets, as the specification derives them: half the period on each side, the
-# slices' compare and error outputs straight to this partition (80%), ring ports to the next
-# node (70%), and the fault outputs with the top's pin budget plus its wiring
+# slices' compare flag and error outputs straight to this partition (80%), their staged
+# compare results (75%), ring ports to the next node (70%), and the fault outputs with the top's
+# pin budget plus its wiring
 [[timing.port]]
 name = ["clk", "ring_clk"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -46,9 +47,14 @@ input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 
 [[timing.port]]
-name = ["cmp_*", "route_error*", "credit_error*"]
+name = ["cmp_flag*", "route_error*", "credit_error*"]
 modes = ["func"]
 input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["cmp_exact*", "cmp_test*", "cmp_syndrome*"]
+modes = ["func"]
+input_ns = [0.0, 0.703]
 
 [[timing.port]]
 name = ["ring_rst_n"]

@@ -29,9 +29,9 @@ name = "vt_monitor"
 model = ["views/vt_monitor.v"]
 
 # Partition budgets, as the specification derives them: inputs come from top registers beside
-# the slice's edge (35% of the period), outputs go to registers across the die (half), compare
-# and error outputs straight to the safety partition (70%), ring ports to the next node or the
-# die's ring_out pins (70%)
+# the slice's edge (35% of the period), outputs go to registers across the die (half), the
+# compare flag and error outputs straight to the safety partition (70%), the staged compare
+# results the same way (75%), ring ports to the next node or the die's ring_out pins (70%)
 [[timing.port]]
 name = ["clk", "ring_clk"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -43,9 +43,14 @@ input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 
 [[timing.port]]
-name = ["cmp_*", "route_error", "credit_error"]
+name = ["cmp_flag", "route_error", "credit_error"]
 modes = ["func"]
 output_ns = [0.0, 0.656]
+
+[[timing.port]]
+name = ["cmp_exact", "cmp_test", "cmp_syndrome*"]
+modes = ["func"]
+output_ns = [0.0, 0.703]
 
 [[timing.port]]
 name = ["ring_rst_n", "slice_id*"]
