@@ -32,8 +32,28 @@ proc clock_group_of {name master groups} {
   return other
 }
 
+# Reference registers of the port delays, as the timer holds them now
+proc port_delay_references {} {
+  set file $::build/clock_report_references.sdc
+  write_sdc -no_timestamp $file
+  set stream [open $file]
+  set references [dict create]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+      $line -> clock pin]} {
+      if {[lsearch -exact [expr {[dict exists $references $clock] ? [dict get $references $clock] : {}}] $pin] < 0} {
+        dict lappend references $clock $pin
+      }
+    }
+  }
+  close $stream
+  file delete $file
+  return $references
+}
+
 proc report_clock_groups {level} {
   set groups [expr {[dict exists $::clock_groups $level] ? [dict get $::clock_groups $level] : {}}]
+  set references [port_delay_references]
   puts "clock arrival by group (ps): late at [lindex $::corners 0], early at [lindex $::corners end]"
   puts [format "%-9s %-13s %6s %7s %7s %7s %7s %7s %7s %6s" clock group pins \
     late_min late_avg late_max early_min early_avg early_max slew]
@@ -73,6 +93,28 @@ proc report_clock_groups {level} {
     puts [format "%-9s insertion %.1f ps late, register spread %.1f ps late and %.1f ps early" $clock_name \
       [tcl::mathfunc::max {*}$late] [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
       [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]]
+
+    # Port delay reference against the registers' mean, SRAMs and clock gates left out as the SDC
+    # leaves them
+    set registers {}
+    dict for {group values} $rows {
+      if {$group ni {clock_gates sram}} { set registers [concat $registers $values] }
+    }
+    set late_mean [expr {[tcl::mathop::+ {*}[lmap value $registers {lindex $value 0}]] / [llength $registers]}]
+    set early_mean [expr {[tcl::mathop::+ {*}[lmap value $registers {lindex $value 1}]] / [llength $registers]}]
+    if {![dict exists $references $clock_name]} {
+      puts [format "%-9s register mean %.1f ps late, %.1f ps early, port delays without a reference register" \
+        $clock_name $late_mean $early_mean]
+      continue
+    }
+    foreach name [dict get $references $clock_name] {
+      set pin [get_pins $name]
+      set reference_late [get_property $pin arrival_max_rise]
+      set reference_early [get_property $pin arrival_min_rise]
+      puts [format "%-9s register mean %.1f ps late, %.1f ps early; reference %s %.1f and %.1f ps (%+.1f, %+.1f)" \
+        $clock_name $late_mean $early_mean $name $reference_late $reference_early \
+        [expr {$reference_late - $late_mean}] [expr {$reference_early - $early_mean}]]
+    }
   }
 
   # Buffers and cells
