@@ -277,7 +277,11 @@ the fitted layer RC.
        pass, legalized with a small displacement and routed incrementally, and
        the FF report after it is the stage's hold figure. The second setup
        pass keeps the hold buffers (``-skip_buffer_removal``).
-     - open
+     - open. In global route repair 1 the second setup pass removed no buffer
+       and the last pass ran. The legalization after the first two passes had
+       taken the compare inputs from -3.6 to -8.6 ps at FF, and none of them
+       had the setup room for a buffer (C6), so the stage still ended at -8.6
+       ps on ``cmp_flag[0]`` to ``flag_q[0]``.
    * - C6
      - The second hold pass left the safety partition's compare inputs at -4.1
        ps at FF with 2.8 ps of setup slack at SS (safety route 4, as the plan
@@ -312,7 +316,10 @@ the fitted layer RC.
      - Each stage reads the SDC after its estimate (at global route after
        ``estimate_parasitics -global_routing``), and the clock report prints
        the SDC's reference beside the mean that it measures.
-     - open
+     - Global route repair 1: the safety partition's reference moved from
+       +5.6 ps (SS late) and +4.1 ps (FF early) off the mean to -3.2 and
+       -0.5 ps for ``clk``, and from +7.7 and +2.9 ps to -1.6 and +0.5 ps
+       for ``ring_clk``.
    * - C8
      - Partition clock 2 puts the slice's remaining 30 ps between the tree
        stage and global route on its leaf nets, which are timed with the

@@ -136,7 +136,12 @@ mode and high in shift.
 
 Port delays count from the mean clock arrival at the registers
 (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``), so they stay right once
-the clock tree is built.
+the clock tree is built. The register nearest that mean is chosen when the
+SDC is read, so the clock tree, global route and ECO stages read it again
+once their own parasitics are estimated or extracted, and once only: a second
+read after repair can pick another register a few ps away and take back what
+repair closed. The clock report prints the chosen register's arrival beside
+the registers' mean.
 
 .. list-table::
    :header-rows: 1
@@ -480,6 +485,13 @@ has none. The ECO stage has none either. There, in the first ECO run of
 safety route 4, it added 46 buffers at those inputs, the legalizer moved them
 up to 29.6 um to find room in the full rows, and their new wires took setup
 from +7.2 to -84.8 ps at SS.
+
+The global route stage ends with hold repair too. Its second setup pass keeps
+every buffer (``-skip_buffer_removal``), and a last pass with plain buffers
+follows that pass's legalization. It leaves 30 ps of setup beside each buffer
+and is legalized within 10 um along the rows and 2 um across them. In global
+route repair 1 it found only the compare inputs without that setup room and
+added two buffers, so those inputs still end the stage at -8.6 ps at FF.
 
 Top clock tree
 ==============

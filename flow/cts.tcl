@@ -107,9 +107,10 @@ if {[file exists flow/$level/cts.tcl]} {
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
 # Port delays now count from the registers' mean arrival, which the SDC finds on the built tree
+# and its estimate
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
-estimate_parasitics -placement
 report_clock_skew -digits 1
 report_checks -path_delay min_max -format slack_only -digits 1
 

@@ -3,7 +3,6 @@ source flow/common.tcl
 
 read_db $build/route.odb
 set block [ord::get_db_block]
-set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_dont_use $dont_use
 source $platform/setRC.tcl
@@ -24,6 +23,10 @@ estimate_parasitics -placement
 foreach name $corners {
   read_spef {*}[corner_scope $name] $build/eco_route.spef
 }
+
+# Port delays count from the registers' mean arrival on the extracted parasitics
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
 
 # Slack and electrical misses at every corner
 proc timing_summary {label} {
