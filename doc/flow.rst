@@ -136,7 +136,12 @@ mode and high in shift.
 
 Port delays count from the mean clock arrival at the registers
 (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``), so they stay right once
-the clock tree is built.
+the clock tree is built. The register nearest that mean is chosen when the
+SDC is read, so the clock tree, global route and ECO stages read it again
+once their own parasitics are estimated or extracted, and once only: a second
+read after repair can pick another register a few ps away and take back what
+repair closed. The clock report prints the chosen register's arrival beside
+the registers' mean.
 
 .. list-table::
    :header-rows: 1
@@ -489,6 +494,13 @@ from +7.2 to -84.8 ps at SS. Those inputs now come from the slice's second
 register stage and keep 234.375 ps inside the partition (specification,
 Partition timing budgets), which leaves hold repair room for one or two
 plain buffers.
+
+The global route stage ends with hold repair too. Its second setup pass keeps
+every buffer (``-skip_buffer_removal``), and a last pass with plain buffers
+follows that pass's legalization. It leaves 30 ps of setup beside each buffer
+and is legalized within 10 um along the rows and 2 um across them. In global
+route repair 1 it found only the compare inputs without that setup room and
+added two buffers, so those inputs still end the stage at -8.6 ps at FF.
 
 Top clock tree
 ==============
