@@ -148,19 +148,21 @@ setup to spare::
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
 Every hold miss left is a compare input whose window no buffer fits (case
-C6 of the design review), and its fix belongs in the SDC's minimum input
-delay. The change
+C6 of the design review). The change
 is kept, because the reference is now found on the stage's own wires and the
 stage no longer removes its own hold buffers.
 
 What failed or went unchecked
 -----------------------------
 
-* The slice's global route was not run with the change, for lack of time.
-  Its last hold pass may add far more buffers than the safety partition's
-  (up to 5% of its cells), and whether they legalize within 10 by 2 um in
-  the slice's band between the copies is not known. A failure there stops
-  the stage.
+* The slice's global route was not run with the change in the same
+  session. A later run took the slice's placement of slice route 4 through
+  the tree stage of partition clock 2 and this global route stage at four
+  threads. The last hold pass found 13 endpoints and legalized its 13
+  buffers within 1.2 um, and the stage ended at -84.0 ps of setup at SS
+  (TNS -7.88 ns), hold met at SS (+22.5 ps) and FF (+10.0 ps), with 5,202
+  hold buffers in the database and a 2,118 s stage. Slice route 4 ended its
+  global route at -81.4 ps (TNS -11.08 ns) with 3,896 hold buffers.
 * The top's global route was not run. Its hook and its own clock report
   are unchanged, but it reads the SDC in the new order.
 * The ECO stage's new order was not run.
