@@ -81,9 +81,9 @@ proc set_layer_parasitics {} {
 
 # Cells kept out of mapping and repair. DFFHQx4 has no scan twin, the *xp* and *x1p* sizes are
 # the platform's congestion list, and clock gates and falling-edge scan flops are placed only on
-# purpose. Repair may resize a rising-edge scan flop or change its threshold voltage, which it
-# cannot do to any other cell: an SDFHx1 at RVT takes about 96 ps from clock to output at SS
-# where the SLVT twin takes about 60, on the slice's worst paths at the end of global route.
+# purpose. Repair may resize a rising-edge scan flop or change its threshold voltage, since on
+# the slice's worst paths at global route an SDFHx1 at RVT took about 96 ps from clock to output
+# at SS, where its SLVT twin takes about 60.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*}
 
 # A new buffer or inverter whose grouped neighbours all lie in one fence joins that fence, so that
