@@ -140,7 +140,10 @@ drop analysis of the top's full sign-off run. The final-data figures are
 those of top route 5.
 
 Several cases held when worked through the plan. A beat goes from ingress to
-egress in 6 cycles and a mismatch reaches ``fault_*`` in D+4 cycles. The
+egress in 6 cycles and a mismatch reached ``fault_*`` in D+4 cycles. Since
+the compare results took a second register stage (run record *Slice compare
+3*) it takes D+5, the plan's bound itself and one cycle inside the
+requirement's 7 at D = 1. The
 initiator loop of 7 cycles is covered by 8 credits, and the target loop held
 once its rule was restated (S3). Primary and shadow stay aligned under long
 backpressure and its release for D from 1 to 3. A ring reset in mid-command
