@@ -442,6 +442,22 @@ foreach inst [concat $slices $safety] {
     [$box xMax] [expr {[$box yMax] + $margin}]
 }
 
+# The channel above the safety partition is 6 um wide, so six full rows run through it, and in
+# top route 6 the placer filled them over the partition's width (sensor interface and boundary
+# registers, repair buffers). At x = 110 um three quarters of the channel's horizontal wires
+# belonged to those cells, the channel overflowed and its nets spilled into the partitions, where
+# no horizontal layer is open, so the global router never converged. The channel is kept for the
+# nets that cross it. The blockage is soft: global placement keeps out of it, while the safety
+# output buffers and taps that stand in it pass the placement check and legalization may still
+# use a gap there.
+set safety_box [$safety getBBox]
+set channel_y1 [[[$block findInst u_slice3] getBBox] yMin]
+set channel [odb::dbBlockage_create $block [$safety_box xMin] [$safety_box yMax] [$safety_box xMax] $channel_y1]
+$channel setSoft
+puts [format "safety channel closed to global placement: x %.3f to %.3f, y %.3f to %.3f" \
+  [expr {[$safety_box xMin] / double($dbu)}] [expr {[$safety_box xMax] / double($dbu)}] \
+  [expr {[$safety_box yMax] / double($dbu)}] [expr {$channel_y1 / double($dbu)}]]
+
 # Nothing is placed within 4 um of the safety partition's north-east corner. The channel above
 # the partition meets the rows beside it there, and with cells up to the corner 76 of the 118
 # router markers of top route 5 lay within 4 um of it, among them the LVS shorts: every net that
