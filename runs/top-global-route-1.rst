@@ -215,10 +215,20 @@ Repair then went as follows (SS, global-route parasitics)::
 
 Slew and capacitance repair left the feedthrough's stage-to-stage paths
 at -73.9 ps on 17 endpoints, and setup repair closed them (+4.2 ps, no
-endpoint failing). Hold repair at 1,796 endpoints was still running when
-this record was written, 30 minutes after the route ended, so the stage's
-figures after both hold passes, legalization and the incremental routes are
-not in this record, and no ``grt.odb`` was written yet.
+endpoint failing). The first hold pass, with the delay cells open, inserted
+only 2 buffers for the 1,796 endpoints; the second, with plain buffers, took
+the 292 left with 292 buffers and ended at +10.1 ps, the hold margin
+included::
+
+   [INFO RSZ-0046] Found 292 endpoints with hold violations.
+       final |      11 |     292 |            0 |    +0.0% |  10.062 |   0.000 | slice_in_lane[54]$_DFF_P_/D
+   max displacement           56.6 u
+
+The stage was in its first incremental route after legalization when this
+record was written, 45 minutes after the route ended, so the setup and hold
+that the stage prints at its end at SS and FF, after the second setup pass
+and the incremental routes, are not in this record, and no ``grt.odb`` was
+written yet.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +252,9 @@ not in this record, and no ``grt.odb`` was written yet.
    * - setup at SS after slew and setup repair
      - not reached
      - +4.2 ps
+   * - hold after the two hold passes (margin included)
+     - not reached
+     - +10.1 ps, 294 buffers
    * - clock tree stage setup at SS, hold at SS and FF
      - -15.5 ps, +16.4 / +13.9 ps
      - -21.1 ps, +16.2 / +13.9 ps
