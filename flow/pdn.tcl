@@ -16,10 +16,14 @@ if {$level eq "sxb_top"} {
 
   # Partition grid: M1 and M2 rails, M5 and M6 straps at 5.4 um. The M6 straps are the
   # partition's supply pins, which the top meets from M8.
+  # The safety partition takes its M5 straps at 2.7 um. Its channels between the SRAM halos are
+  # 9 um wide, so at 5.4 um each held a single pair, and the BUFx16f SRAM clock buffers at the
+  # channel edges fed their 18 nm rails from 3.4 um away (1.18% drop in safety route 5).
+  set m5_pitch [dict get {sxb_slice 5.4 sxb_safety 2.7} $level]
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 \
     -extend_to_boundary
   add_pdn_connect -grid core -layers {M1 M2}
@@ -33,6 +37,18 @@ if {$level eq "sxb_top"} {
 }
 
 pdngen
+
+# Signal wires stay off M5 over the SRAMs, where the SRAM grids' 0.408 um pairs leave gaps of
+# 0.192 um. The global router counted a track in each gap, and the detailed router dropped vias
+# from M6 into them beside the wide straps (route markers over u_log.u_buffer1_low in safety
+# routes 4 and 5). Over an SRAM, signals cross east and west on M6 only.
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [$block getInsts] {
+  if {$level eq "sxb_top" || ![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 
 # Every supply net connected from its pins to every supply pin of a cell or macro. VDDS has no
 # pin until its bump is placed, so its shapes are only checked to be connected.
