@@ -84,12 +84,17 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $cells_before] + [dict size $new_cells] - [llength [$block getInsts]]}]
 
-# Legalization moves only new and resized cells. Every other cell is locked for it and gets its
-# own status back afterwards.
+# Legalization moves only new cells and cells that grew. Every other cell is locked for it and
+# gets its own status back afterwards. A threshold voltage swap keeps its width and its place: left
+# free, such swaps were shuffled among the grown cells' sites by up to 12.6 um (safety route 5).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $new_cells $name] || [dict exists $resized $name]} continue
+  if {[dict exists $new_cells $name]} continue
+  if {[dict exists $resized $name]} {
+    set width_before [[[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]] getWidth]
+    if {[[$inst getMaster] getWidth] != $width_before} continue
+  }
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
@@ -153,6 +158,18 @@ dict for {master count} $counts { puts "  new $master: $count" }
 # Incremental global route of the changed nets, then detailed routing, bounded in rounds like the
 # routing stage
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+# The clock nets that are not routed again lose the tree's non-default rule. Read back from the
+# database, their tapered pin wires were held to the rule's doubled spacing, and the router found
+# 96 M1 and M2 markers at the clock buffers of a database that its own stage had left with 2. Its
+# repair rounds then worked tiles all over the partition, and one of them ended exactly on
+# test_lane[27]'s 1 um M2 scan enable pin, 3 nm short of the pin's access point (DRT-1231).
+set rules_cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [dict exists $touched [$net getName]]} continue
+  $net setNonDefaultRule NULL
+  incr rules_cleared
+}
+puts "non-default rules taken off unchanged nets: $rules_cleared"
 if {[dict size $touched]} {
   set_thread_count $::env(ROUTE_THREADS)
   set start [clock seconds]
