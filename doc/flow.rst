@@ -594,7 +594,14 @@ at 5.4 um, as the platform's grid. The M6 straps are the partition's supply
 pins. Each SRAM of the safety partition has a grid of its own, M5 pairs
 0.408 um wide every 1.08 um joined to its M4 supply pins and to the M6
 straps, since a 6 um pattern SRAM lies under one M6 pair at most and fed
-through the core's M5 straps alone it dropped 2.05% (safety route 3). The top builds rails in its own rows, M5 straps at 2.7 um, and M6
+through the core's M5 straps alone it dropped 2.05% (safety route 3). The
+safety partition takes its core M5 straps at 2.7 um. Its channels between the
+SRAM halos are about 9 um wide and held a single M5 pair at 5.4 um, so the
+``BUFx16f`` SRAM clock buffers at the channel edges fed their rails from
+3.4 um away and dropped 1.18% (safety route 5). Over each SRAM, M5 is blocked
+for signals, because the SRAM grid's pairs leave gaps of only 0.192 um beside
+0.408 um straps, and signals cross the SRAMs on M6 (safety physical 1).
+The top builds rails in its own rows, M5 straps at 2.7 um, and M6
 straps at 5.4 um with VDD and VSS half a pitch apart, so that the M8 straps
 above them can be 1.6 um wide. M9 straps are 2 um wide, three of a net in a
 group, VDD and VSS groups 10 um apart, and are the top's supply pins, where the
@@ -1242,13 +1249,25 @@ with a 5 ps margin and at most 10 iterations, and a hold repair with a 5 ps
 margin and at most 5% more buffers, which may use the HB delay cells as in
 the earlier stages.
 
-Only new and resized cells are legalized. Every other cell is set
-``LOCKED`` around ``detailed_placement`` and gets its own status back after
-it. The wires of every net that gained or lost a pin, or that touches a new,
+Only new cells and cells that grew are legalized. Every other cell,
+including a cell swapped to another threshold voltage of the same width, is
+set ``LOCKED`` around ``detailed_placement`` and gets its own status back
+after it. The wires of every net that gained or lost a pin, or that touches a new,
 moved or resized cell, are destroyed, and so are those of any net on which
 the routing stage left a marker (``route_drc.rpt``). An incremental global
 route gives those nets new guides, and detailed routing takes them up again,
 capped at 10 rounds. The router keeps the other nets as they are.
+
+Before that route, the clock nets that are not routed again lose the
+non-default rule that the tree stage gave them. Read back from the database,
+their tapered pin wires are held to the rule's doubled spacing, and a fresh
+router session finds about 100 M1 and M2 markers at the clock buffers of a
+database that the routing stage had left with two. That is where the 184 and
+235 markers after the first round of the trials below came from. In safety
+route 5 the repair rounds over those markers reached a tile whose edge lay on
+the 1 um M2 scan enable pin of ``test_lane[27]``'s flop, 3 nm short of the
+pin's access point, and the router stopped with ``DRT-1231`` (safety
+physical 1).
 
 The log (``build/<level>/eco.log``) lists the cells added (by master),
 resized, removed and moved, the number of nets routed again, and the slack
