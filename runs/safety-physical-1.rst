@@ -177,7 +177,7 @@ with both grid changes (power grid 11 s, global placement 34 s, placement
      - 0.36% / 0.35%
    * - router markers by round
      - 3911, 695, 547, 44, 19, 19, 8, ...
-     - 4784, 1377, 1144, 386, 330, 166, 140, 103, 86, 79, ...
+     - 4784, 1377, 1144, 386, 330, 166, 140, 103, 86, 79, 44, 42, 37, ...
 
 The detailed route converges much more slowly than that of safety route 5.
 The first round's extra markers are mostly on M3 (309 spacing, 160 shorts),
