@@ -28,8 +28,12 @@ set routability [expr {$level eq "sxb_top" ? {} : {-routability_driven}}]
 
 # The slice's cells are spread nearer its 52% utilization. At 0.65 they gather in clumps that the
 # tree and the hold buffers fill further, and the detailed route spent most of its 4.1 hours on
-# M2 end-of-line and short markers (slice route 3).
-set density [expr {$level eq "sxb_slice" ? 0.58 : 0.65}]
+# M2 end-of-line and short markers (slice route 3). The safety partition's west channel, between
+# the two westmost log SRAMs and below the compare inputs' pins, held 266 um2 of cells after the
+# tree stage at 0.65, about two thirds of its free area, with 376 hold buffers. Its vertical
+# tracks ran out and global route stopped with 447 overflow, mostly on M5 beside the channel. At
+# 0.58 the same netlist routes with none after 6 extra rounds.
+set density [expr {$level in {sxb_slice sxb_safety} ? 0.58 : 0.65}]
 set start [clock seconds]
 if {$mode eq "timing"} {
   global_placement -timing_driven -keep_resize_below_overflow 0 {*}$routability -density $density
