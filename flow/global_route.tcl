@@ -77,13 +77,19 @@ global_route -end_incremental -congestion_report_file $build/grt_congestion_repa
 # within 10 um along the rows and 2 um across them. Without the setup margin it buffered the safety
 # partition's compare inputs again, the full rows there could not take the buffers within that
 # limit, and legalizing without it moved a port buffer 22 um and took setup to -55.1 ps.
+# With the compare results' second register stage those inputs keep 234.375 ps, their hold
+# buffers fill the same rows, and the limit left 12 cells unplaced (6 syndrome_q flops among them).
+# Where the limit fails, the stage legalizes again without it and says so.
 estimate_parasitics -global_routing
 repair_timing -hold -setup_margin 30 -hold_margin 10 -max_buffer_percent 5
 if {[llength [$block getGroups]]} {
   puts "buffers joined to fences: [join_fences $block]"
 }
 global_route -start_incremental
-detailed_placement -max_displacement {10 2}
+if {[catch {detailed_placement -max_displacement {10 2}} message]} {
+  puts "last legalization within 10 x 2 um failed ($message), legalized without that limit"
+  detailed_placement -max_displacement {2000 400}
+}
 global_route -end_incremental -congestion_report_file $build/grt_congestion_repaired.rpt
 check_placement -verbose
 global_connect
