@@ -501,6 +501,11 @@ follows that pass's legalization. It leaves 30 ps of setup beside each buffer
 and is legalized within 10 um along the rows and 2 um across them. In global
 route repair 1 it found only the compare inputs without that setup room and
 added two buffers, so those inputs still end the stage at -8.6 ps at FF.
+Where that legalization cannot place every cell within the limit, the stage
+legalizes again without it and says so in its log. In safety route 7 the
+compare inputs' hold buffers filled the rows below their pins, 12 cells
+(six ``syndrome_q`` flops among them) found no place within the limit, and
+the second legalization moved cells by up to 15.3 um.
 
 Top clock tree
 ==============
@@ -976,11 +981,16 @@ Placement
 
 Placement runs at the slow corner with the functional SDC, 5% derates and 28 ps
 of setup uncertainty, on ideal clocks. Global placement is timing-driven and
-routability-driven at a target density of 65%, and the slice's at 58%. The
+routability-driven at a target density of 65%, and the partitions' at 58%. The
 slice sits at 52% utilization, and at 65% its cells gathered in clumps that
 the tree and the hold buffers filled further, while the detailed route of
 slice route 3 spent most of its 4.1 hours on M2 end-of-line and short
-markers. Its timing passes weight nets
+markers. In the safety partition at 65% the west channel, between the two
+westmost log SRAMs and below the compare inputs' pins, held 266 um² of cells
+after the tree stage, about two thirds of its free area, and its vertical
+tracks ran out: global route stopped with 447 overflow, mostly on M5 (first
+build of safety route 7). At 58% the same netlist routed with none after 6
+extra rounds. Its timing passes weight nets
 but keep none of the resizer's buffers, because those join no fence and
 thousands of them pressed into the band made the placer diverge (GPL-0305).
 The top places without the routability passes: its congestion comes from the
@@ -1037,8 +1047,12 @@ short with two weak drivers on it: a ``BUFx2`` at 29 fF (105 ps, 194 ps of
 slew) and a ``NOR2x1`` at 12 fF (133 ps). The other misses are the primary's
 test slot (``slot_lane``, 57 endpoints) and ``beat_select`` (27), both fed from
 the ``test_valid`` input within its 35% budget, and all within 9 ps. Scan
-flops are not resized in these stages, since ``SDF*`` stays on the dont-use
-list that mapping needs.
+flops were not resized in these stages then. Since slice route 5 the
+dont-use list bars only the falling-edge scan flops, so repair may resize a
+rising-edge scan flop or change its threshold voltage. On the slice's worst
+paths at global route an ``SDFHx1`` at RVT took about 96 ps from clock to
+output at SS, where its SLVT twin takes about 60 ps. Slice route 5's repair
+swapped 128 of its 10,893 scan flops (126 to SLVT, 2 to LVT).
 
 At the top the worst path starts at the registered copy of the fabric reset
 (``safety_rst_n``), which the placer put in the middle band west of the
