@@ -259,8 +259,113 @@ written yet.
      - -15.5 ps, +16.4 / +13.9 ps
      - -21.1 ps, +16.2 / +13.9 ps
 
+Legalization after the hold passes
+----------------------------------
+
+The stage went on to its first legalization and incremental route, and the
+setup pass after them started 1.4 ns short (``grt.log``)::
+
+   total displacement      31127.2 u
+   max displacement           56.6 u
+   original HPWL          490204.9 u
+   legalized HPWL         519033.0 u
+   M8 guides taken out: 4
+   [INFO RSZ-0094] Found 2382 endpoints with setup violations.
+          0* | ... | -1412.879 |  -376989.9 |  -494453.5 |   2382 | npu_rd_out\[205\]$_DFF_P_/D
+
+That line was the log's last. The stage stopped there without writing
+``grt.odb`` or its stage time, so the path itself was never reported.
+
+We ran the stage's steps again from the same clock-tree database in a
+private script, which records every cell's place before and after the
+legalization and legalizes the same database three ways. With the stage's
+own route of up to 100 rounds, the router converged only after about 52
+rounds in 26 minutes (605,808 um, setup TNS -47.8 ns before repair), against
+28 rounds, 582,387 um and -19.7 ns in the stage. The global route is thus not
+repeatable from one database at four threads. That run was stopped at its
+repair to save time. The second run routed six rounds with congestion
+allowed. Its design repair inserted 332 buffers for 358 slew misses (1,809
+for 1,112 in the stage), and setup ended at +1.1 ps on global-route
+parasitics before the legalization. It shows the legalization's moves at a
+smaller scale, not the stage's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Legalization
+     - Cells moved
+     - Total (um)
+     - Largest (um)
+     - HPWL
+   * - stage (``grt.log``)
+     - not recorded
+     - 31,127
+     - 56.6
+     - +6%
+   * - rerun, as the stage
+     - 3,531
+     - 7,853
+     - 56.4
+     - +2%
+   * - rerun, soft blockage taken out first
+     - 3,531
+     - 7,853
+     - 56.4
+     - +2%
+   * - rerun, the clock tree stage's cells locked
+     - 1,524 free to move
+     - 7,295
+     - 63.7
+     - +2%
+
+Two suspects are ruled out by these runs. The detailed placer ignores a
+soft blockage: with the channel's blockage taken out, not one cell was
+placed differently, and the channel above the safety partition held 682
+cells before the legalization and 687 after it. None of the 5,847 fixed
+cells moved, nor any of the 576 feedthrough flops. Nine of the 288
+feedthrough repeaters moved, by 0.27 um at most.
+
+The large moves are repair's own buffers. Design repair puts its wire
+buffers on the net's Steiner points, and 34 of them landed on the channel
+lines between stacked slices (y 245.70 um between slices 1 and 0, y 112.05
+um between slices 3 and 2), where there are no rows. Legalization took each
+of them 54 to 56 um to the nearest rows, in the north strip, the middle band
+or the channel above the safety partition::
+
+   56.4 wire15360   BUFx6f_ASAP7_75t_L   (157.03, 245.70) -> (157.03, 302.13)
+   56.2 wire15473   BUFx16f_ASAP7_75t_R  (156.49, 112.05) -> (156.49, 55.89)
+   55.4 wire15304   BUFx6f_ASAP7_75t_L   (103.46, 112.05) -> (104.60, 166.32)
+
+Those 34 buffers make 1,874 um of the 7,853, the new cells 5,918 um and the
+cells of the clock tree stage 1,935 um. The stage's 1,809 repair buffers
+would account for its larger total and its +6% of wire, but its moves were
+not recorded. On placement parasitics the legalization cost no setup in the
+rerun (-214.9 ps before, -213.5 ps after, TNS -21.48 and -21.37 ns). Whether
+the stage's larger moves cost its 1.4 ns, or the incremental route and the
+parasitics read from it did, is not shown. The top's hook also takes M8
+guides out after each incremental route (4 in the stage), and we did not
+check whether the parasitics estimated afterwards see the nets without them.
+The rerun's incremental route, on a first route that had kept its
+congestion, ran its rounds and took the trunk rule off six clock nets one
+after another (GRT-0273). It had not ended after 30 minutes and was stopped,
+so the worst path after it was never reported. The stage's own incremental
+route printed no such warning before its ``M8 guides taken out: 4``.
+
+No flow script was changed. Taking the soft blockage out before the later
+legalizations, the change that a placer treating it as hard would have
+called for, leaves every cell where it was.
+
 Not checked
 -----------
+
+The path of the stage's -1,412.9 ps was not reported, and the cause of the
+loss is open. The reruns are private and do not repeat the stage's route,
+repair or legalization figures. The variant with the clock tree stage's
+cells locked was compared on placement parasitics only (-214.9 ps, TNS
+-21.75 ns). No global route stage ran to its end on this floorplan, so the
+stage's end figures (setup at SS, hold at FF, hold buffers, stage time) are
+still not known.
 
 The reruns that locate the overflow and compare settings are private runs of
 the stage's global route alone, with a few rounds and congestion allowed;
