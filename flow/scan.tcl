@@ -182,7 +182,9 @@ dict for {clock count} $chain_counts {
 }
 
 # Synchronizers: each first stage is followed in its chain by its own second stage, which it
-# already drives, so that it still feeds the second stage alone and no chain ends on it
+# already drives, so that it still feeds the second stage alone and no chain ends on it. The
+# safety partition's command_pattern registers count as first stages, since they take the ring
+# node's pattern word straight from the ring clock (a chain of safety route 7 ended on one).
 proc stage_after {flop} {
   set net [[$flop findITerm QN] getNet]
   set found {}
@@ -207,7 +209,7 @@ set moved 0
 set pairs 0
 foreach inst [$block getInsts] {
   if {![string match "SDFH*" [[$inst getMaster] getName]]} continue
-  if {![regexp {_sync[./]first} [$inst getName]]} continue
+  if {![regexp {_sync[./]first|^command_pattern\[} [$inst getName]]} continue
   set second [stage_after $inst]
   if {[llength $second] != 1} {
     error "scan: synchronizer stage [$inst getName] drives [llength $second] flops"

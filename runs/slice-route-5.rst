@@ -2,7 +2,7 @@ Slice route 5: compare results' second stage, partition clock 2 and resized scan
 ======================================================================================
 
 This run rebuilt the slice from synthesis with the RTL and flow of commit
-3d57209: the second register stage of the compare results (slice compare 3)
+ab44a9a: the second register stage of the compare results (slice compare 3)
 and their 75% port budgets, the tree of partition clock 2, the global route
 stage of global route repair 1, and a dont-use list that lets repair resize
 a rising-edge scan flop or change its threshold voltage. ``make

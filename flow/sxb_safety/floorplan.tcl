@@ -48,18 +48,30 @@ set channel [expr {max(10.0, ($core_width - $fixed) / 3.0)}]
 set channel [expr {ceil($channel / $site_width) * $site_width}]
 set core_width [expr {$fixed + 3 * $channel}]
 
+# The outline declared at RTL freeze (133.650 um wide) is the one that the locked die area holds.
+# The second register stage of the compare results added cells and three sites to that width
+# (133.812 um in the first build of safety route 7), so the width is now held and the channels
+# take what it leaves, as the slice holds its rows.
+set frozen_width 133.650
+set sized_width [expr {ceil(($core_width + 2 * $partition_margin) / $site_width) * $site_width}]
+if {$sized_width > $frozen_width + 1e-6} {
+  set channel [expr {floor(($frozen_width - 2 * $partition_margin - $fixed) / 3.0 / $site_width + 1e-6) * $site_width}]
+  set core_width [expr {$fixed + 3 * $channel}]
+}
+
 # Column offsets from the west core edge. The SRAM grids of the power grid stage own the area over
 # each SRAM and its halo, so no core strap comes within 1 um of a pin edge.
 set pattern_offset [expr {2 * $log_width + $channel + 2 * $halo}]
 set east_offset [expr {$pattern_offset + 2 * $pattern_width + $channel + 2 * $halo}]
-set width [expr {ceil(($core_width + 2 * $partition_margin) / $site_width) * $site_width}]
+set width [expr {min($frozen_width, ceil(($core_width + 2 * $partition_margin) / $site_width) * $site_width)}]
 set height [expr {$core_height + 2 * $partition_margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $partition_margin $partition_margin \
     [expr {$width - $partition_margin}] [expr {$height - $partition_margin}]]
 source $platform/openRoad/make_tracks.tcl
-puts [format "safety outline %.3f x %.3f um, channels %.3f um" $width $height $channel]
+puts [format "safety outline %.3f x %.3f um, channels %.3f um, %.1f%% utilization" $width $height $channel \
+  [expr {100.0 * $cell_area / (($width - 2 * $partition_margin) * $core_height - $blocked)}]]
 
 # Placement: x y orientation for each SRAM, the lower left corner in core coordinates
 set x0 $partition_margin
