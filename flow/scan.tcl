@@ -209,7 +209,7 @@ set moved 0
 set pairs 0
 foreach inst [$block getInsts] {
   if {![string match "SDFH*" [[$inst getMaster] getName]]} continue
-  if {![regexp {_sync[./]first|^command_pattern\[} [$inst getName]]} continue
+  if {![regexp {_sync[./]first|^command_pattern\\?\[} [$inst getName]]} continue
   set second [stage_after $inst]
   if {[llength $second] != 1} {
     error "scan: synchronizer stage [$inst getName] drives [llength $second] flops"
