@@ -143,4 +143,52 @@ route 2,826 s, ECO 354 s, final 24 s, GDS 2 s.
 Sign-off
 --------
 
-See the sign-off section below, written from the recorded full run.
+The full run with ``--record`` ended ``SIGNOFF FAIL sxb_safety (not signed
+off): 23 passed; failed: crossings, routing, ir, goals; open: slack``.
+Routing and drop pass, and fail only because their pending rows from safety
+route 5 were still in ``tb/pending``; those rows are removed. The static drop
+fell from 1.18% to 0.38% on VDD and from 0.93% to 0.33% on VSS with the M5
+straps at 2.7 um. The other two failures are new::
+
+   fail synchroniser/u_ring_node.acknowledge_fabric: u_ring_node.request_pattern[6] to command_pattern[6]: stage 1 of 2 (command_pattern[6]) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[1], u_injector.ram_wd[6]
+   fail die_area_um2: 5780.7 (at most 5774)
+   fail hold/func/FF: -0.013916 ns (at least 0), cmp_syndrome[61] to syndrome_q[61]$_DFF_P_/D; 12 of 4111 endpoints miss, by 0.1094 ns in all
+
+The floorplan sized the partition's width from its cell area, and the
+compare results' second stage added three sites (133.812 um against the
+frozen 133.650 um). The floorplan now holds the frozen width, as the slice
+holds its rows, and the channels take what it leaves (10.800 um). The scan
+stitching put a ``command_pattern`` register, which sign-off's crossing list
+takes as a synchronizer's first stage, at the end of chain 1. The stitching
+now follows each of them with the flop that it drives, as it does for the
+``sxb_sync`` first stages. Both changes need a rebuild from the floorplan,
+which is safety route 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Sign-off figure
+     - Safety route 5
+     - Safety route 7
+   * - setup at SS
+     - +13.0 ps
+     - +6.2 ps
+   * - hold at FF
+     - -14.0 ps, 88 endpoints
+     - -13.9 ps, 12 endpoints
+   * - router markers
+     - 2
+     - 0
+   * - static drop VDD / VSS
+     - 1.18% / 0.93%
+     - 0.38% / 0.33%
+   * - die area
+     - 5,773.7 um²
+     - 5,780.7 um² (over the locked 5,774)
+   * - utilization (project's check)
+     - 63.3%
+     - 63.9%
+
+Bench, coverage, mutants, equivalence, gate-level simulation, LVS, DRC,
+clocks and power pass. The power in the sustained workload is 33.7 mW.
