@@ -143,9 +143,10 @@ Utilization
 -----------
 
 The final database holds 8,724 um² of standard cells in a 13,505 um² core
-(64.6%): flops 29.4%, logic 20.5%, buffers and inverters 8.8% (the scan
-enable's tree of 1,000 buffers and 962 slew and capacitance buffers of global route among them), hold buffers 3.9% (5,110 cells,
-521 um²), and the tree 2.0%. The project's check accepts up to 60%, so it
+(64.6%): flops 29.4%, logic 20.5%, buffers and inverters 8.8% (among them the
+scan enable's tree of 1,000 buffers and the 962 slew and capacitance buffers
+of global route), hold buffers 3.9% (5,110 cells, 521 um²), and the tree
+2.0%. The project's check accepts up to 60%, so it
 fails. The hold buffers grew from 3,896 in slice route 4. Most of them sit
 on the input buffers' entry registers, which a clock gate and two buffer
 levels clock. At FF their leaf arrives about 40 ps after the ungated
@@ -155,7 +156,46 @@ because the two trees part at the ``clk`` pin.
 Sign-off
 --------
 
-See the sign-off section below, written from the recorded full run.
+The first full run ended ``SIGNOFF FAIL sxb_slice (not signed off): 24
+passed; failed: electrical; open: ir, slack``. The electrical check passes,
+and failed only because slice route 4's slew row was still in
+``tb/pending``. With that row removed a second full run with ``--record``
+wrote the figures to ``signoff.csv``. The open checks::
+
+   fail setup/func/SS: -0.032621 ns (at least 0), u_primary/beat_select[38]$_SDFF_PN0_/QN to u_primary/slot_target[0]$_DFFE_PP_/D; 85 of 21850 endpoints miss, by 0.6213 ns in all
+   fail output_setup/func/SS: -0.003181 ns (at least 0), cmp_exact$_SDFF_PN0_/QN to cmp_exact; 3 of 402 endpoints miss, by 0.006549 ns in all
+   fail drop/VSS: 0.53529 % (at most 0.5), 3.75 mV at output651 (269.055, 29.16)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Sign-off figure
+     - Slice route 4
+     - Slice route 5
+   * - setup at SS
+     - -64.5 ps, 165 endpoints, 5.30 ns
+     - -32.6 ps, 85 endpoints, 0.62 ns
+   * - output budgets at SS
+     - ``cmp_syndrome[11]`` -25.5 ps (281.25 ps inside)
+     - ``cmp_exact`` -3.2 ps (234.375 ps inside)
+   * - slew pins over 0.32 ns at SS
+     - 4 (worst 0.360 ns)
+     - 0
+   * - static drop VSS
+     - 0.523%
+     - 0.535%
+   * - router markers
+     - 0 after 83.6 minutes
+     - 0 after 92.7 minutes
+   * - power, sustained workload
+     - 24.4 mW
+     - 23.8 mW
+
+Routing, DRC, LVS, equivalence, gate-level simulation, clocks, crossings,
+mutants and the die-area goal pass. The second register of ``cmp_exact`` was
+meant to sit at its pin, and it misses its quarter of the period by 3.2 ps,
+so its placement was not checked against that intent.
 
 Not run on this database: the ECO stage, flat timing, and the correlation
 check.

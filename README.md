@@ -12,32 +12,32 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Fabric clock, slice placement | WNS at least -47 ps (5% of 0.9375 ns) | -18.3 ps, TNS -0.31 ns | slice route 4 | 0b998ff |
-| Fabric clock, slice after the clock tree and at global route | met at sign-off | tree -24.6 ps, TNS -2.03 ns; global route -81.4 ps, TNS -11.08 ns at the end of the stage, 16.9 ps below the final extraction; hold met at SS and FF | slice route 4 | 0b998ff |
-| Fabric clock, slice at sign-off (routed, extracted, no ECO stage) | setup and hold met | setup -64.5 ps at SS (165 endpoints, 5.30 ns in all, from a flip-register copy to `cmp_syndrome[3]`), output budget of `cmp_syndrome[11]` -25.5 ps; met at TT; hold met (slice route 3: -270.0 ps) | slice route 4, full `signoff run` | 0b998ff |
-| Slice, other sign-off checks | SIGNOFF PASS | SIGNOFF OPEN in its recorded full run, with slack, 4 slew pins at SS (worst 0.360 ns, limit 0.32) and VSS drop 0.523% (limit 0.5%) open; routing (no marker after an 83.6-minute detailed route), DRC, LVS, equivalence, gate-level simulation, clocks, crossings, power, mutants and the die-area goal pass | slice route 4, full `signoff run` | 0b998ff |
+| Fabric clock, slice placement | WNS at least -47 ps (5% of 0.9375 ns) | met (+0.006 ps after repair), where slice route 4 had -18.3 ps | slice route 5 | ab44a9a |
+| Fabric clock, slice after the clock tree and at global route | met at sign-off | tree -13.7 ps, TNS -0.26 ns; global route -64.7 ps, TNS -5.97 ns at the end of the stage, 32.1 ps below the final extraction (the aim is 20 ps); hold met at SS and FF | slice route 5 | ab44a9a |
+| Fabric clock, slice at sign-off (routed, extracted, no ECO stage) | setup and hold met | setup -32.6 ps at SS (85 endpoints, 0.62 ns in all, in the primary's route table to its test slot), output budget of `cmp_exact` -3.2 ps; met at TT; hold met (slice route 4: -64.5 ps, slice route 3: -270.0 ps) | slice route 5, full `signoff run` | ab44a9a |
+| Slice, other sign-off checks | SIGNOFF PASS | open: slack and VSS drop 0.535% (limit 0.5%); electrical (no slew pin over the limit), routing (no marker after a 92.7-minute detailed route), DRC, LVS, equivalence, gate-level simulation, clocks, crossings, power, mutants and the die-area goal pass; the register spread is 35.8 ps and the insertion 355.8 ps on extracted wires | slice route 5, full `signoff run` | ab44a9a |
 | Fabric clock, safety placement | WNS at least -47 ps | +68.6 ps | safety route 1 (placement) | 70666c7 |
-| Fabric clock, safety partition at sign-off (extracted, every mode and corner) | setup and hold met | setup +13.0 ps; hold -14.0 ps at FF on the compare inputs from the slices (88 endpoints), a window that the budget cannot close under the derates | safety route 5, full `signoff run`, no ECO stage | baf48da |
-| Safety partition, other sign-off checks | SIGNOFF PASS | SIGNOFF OPEN in its recorded full run, with that hold miss, 2 router markers beside an SRAM grid strap and static drop 1.18% VDD, 0.93% VSS (limit 0.5%) open; the clock tree meets its aims (252.0 ps insertion, 31.4 ps spread); DRC, LVS, equivalence, gate-level simulation, crossings, power, mutants and the die-area goal pass | safety route 5, full `signoff run` | baf48da |
+| Fabric clock, safety partition at sign-off (extracted, every mode and corner) | setup and hold met | setup +6.2 ps; hold -13.9 ps at FF on the compare inputs from the slices (12 endpoints; 88 in safety route 5), where the second register stage now leaves room for a buffer that repair did not insert | safety route 7, full `signoff run` with the ECO stage | 966ae54 |
+| Safety partition, other sign-off checks | SIGNOFF PASS | SIGNOFF FAIL in its recorded full run: the die area (5,780.7 um², locked 5,774, since the floorplan had sized the width from the grown cell area) and the crossings check (a scan chain ended on a `command_pattern` register) fail, both fixed in the flow for safety route 8; no router marker, drop 0.38% VDD and 0.33% VSS (1.18% and 0.93% in safety route 5), DRC, LVS, equivalence, gate-level simulation, clocks, power and mutants pass | safety route 7, full `signoff run` | 966ae54 |
 | Fabric clock, top placement and clock tree (partitions as abstracts) | WNS at least -47 ps at placement | +40.0 ps at placement, -42.0 ps after the clock tree (slice 0's reset copy to the egress valids), hold met at SS and FF (+20.9, +7.7 ps); the scan ports' setup is a proven false path in the functional mode (they missed by 195.5 ps before, top route 3) | top route 5 (release build, routed views) | 0072979 |
 | Fabric clock, top at global route (routed partitions' views) | met at sign-off | setup -154.7 ps at SS (feedthrough stage 1 to 2; safety test beats to the feeds of slices 0 and 1 -127.1 ps), TNS -1.90 ns; hold +35.8 ps at SS, -24.2 ps at FF, after 2,327 hold buffers (-196.1 ps before repair) | top route 5 | 0072979 |
 | Fabric clock, top at sign-off (routed, extracted, no ECO stage) | setup and hold met | setup -133.8 ps at SS (65 endpoints, 3.38 ns in all; safety test beats to the feeds of slices 1 and 0), output budget of `fault_status[1]` -41.2 ps; hold -34.8 ps at FF (1,049 endpoints), -24.1 ps at TT, -1.3 ps at SS (initiator inputs into the west column's lane registers) | top route 5, full `signoff run` | 0072979 |
 | Top, other sign-off checks | SIGNOFF PASS | SIGNOFF FAIL, 19 checks pass: 1,610 DRC markers (1,552 M4.W.3), 118 router markers (most at the safety partition's north-east corner), 12 shorts in LVS, 567 slew pins at SS (worst the slices' `test_mode` pins, 2.146 ns), 6 sensor pins over their capacitance limit, port-register clock skew 58.5 ps (limit 46.9) and 27 clock pins over 60 ps at TT, 17 cells over 30 um from a tap, drop VDD 1.86% and VSS 2.33% (limit 1.5%), crossings unlisted in that run (listed since, and passing alone); bench, coverage, mutants, equivalence with the RTL and the synthesized netlist, gate-level simulation, power, macros, grid, SDC and exceptions pass | top route 5, full `signoff run` | 0072979 |
 | Flat timing across the levels | setup and hold met, partition budgets held | setup -133.8 ps at SS, hold -1.5 ps at SS and -34.8 ps at FF in both modes, as the top alone; 38 of 80 written partition budgets miss | `make flat-timing` on the full runs of top route 5, slice route 3, safety route 3 | 0072979 |
-| Global route overflow | none | safety 0, slice 0, top 0 (top route 5 after 33 rounds with the 6 um channel above the safety partition) | safety route 5, slice route 4, top route 5 | baf48da, 0b998ff, 0072979 |
+| Global route overflow | none | safety 0 (6 extra rounds at 58% placement density; 447 at 65%), slice 0, top 0 (top route 5 after 33 rounds; top global route 1 after 28 with the channel above the safety partition closed to placement) | safety route 7, slice route 5, top route 5, top global route 1 | 966ae54, ab44a9a, 0072979, fc7fdeb |
 | Sustained throughput per target | at least 0.99 beats per cycle | 1.000 | bench `+test=workload` | 0072979 |
 | Ingress to egress, no contention | at most 7 cycles | 6 | bench `+test=workload` | 0072979 |
 | Mismatch to `fault_*` after the beat leaves its slice | at most 7 cycles (D+5 = 6 at D = 1) | 6, with the compare results' second register stage | bench `+test=selftest` | e4a7ac4 |
 | Feedthrough | exactly 2 cycles, bit order kept | 2 cycles, all 288 bits in order and not inverted through two flops clocked by `clk`, on the top's final netlist | bench `+test=feedthrough`, `make feedthrough-check` (top route 5) | 0072979 |
-| Slice size (planned) | about 39,400 cells at D = 1 (first estimate 23,000) | 39,713 cells (flow synthesis, D = 1, with the flip-register copies) | slice route 4 | 0b998ff |
-| Safety partition size (planned) | about 7,000 cells (first estimate 19,000) | 6,984 cells | synthesis | not recorded |
+| Slice size (planned) | about 39,400 cells at D = 1 (first estimate 23,000) | 39,766 cells (flow synthesis, D = 1, with the flip-register copies and the compare results' second stage) | slice route 5 | ab44a9a |
+| Safety partition size (planned) | about 7,000 cells (first estimate 19,000) | 7,152 cells (flow synthesis, as sign-off counts them) | safety route 7 | 966ae54 |
 | Top's own size (planned) | about 8,300 cells (first estimate 10,000) | 8,347 cells | synthesis | not recorded |
-| Utilization | slices 52%, safety 54% | slice 52.9% on its frozen outline, 55% placed, 63.6% final; safety 63.3% final; the final figures fail the check (accepted up to 60% and 62%) | `make utilization-check CHECK_TOP=` (slice route 4, safety route 5) | 0b998ff, baf48da |
-| SLVT share | at most 25% of cells | at most 11.3% at any level synthesized; final cells: top 2.7% (top route 5), slice 20.2% (slice route 4), safety partition 5.1% (safety route 5) | `make slvt-check-dry`, `make slvt-check` | 0072979, 0b998ff, baf48da |
+| Utilization | slices 52%, safety 54% | slice 52.9% on its frozen outline, 55% placed, 64.6% final; safety 63.9% final; the final figures fail the check (accepted up to 60% and 62%) | `make utilization-check CHECK_TOP=` (slice route 5, safety route 7) | ab44a9a, 966ae54 |
+| SLVT share | at most 25% of cells | at most 11.3% at any level synthesized; final cells: top 2.7% (top route 5), slice 20.3% (slice route 5), safety partition 4.8% (safety route 7) | `make slvt-check-dry`, `make slvt-check` | 0072979, ab44a9a, 966ae54 |
 | Static drop in the top | 1.5% per rail, sensor 1% (VDDS drop plus VSS rise) | VDD 1.86%, VSS 2.33% (open, worst at clock buffers in the east column); sensor 0.301% (VDDS 0.65 mV plus VSS 1.46 mV) | top route 5, full `signoff run` (TT, the sustained workload) and `make sensor-supply-check` | 0072979 |
 | Sensor keep-out | no cell in the halo, no signal below M7 over the sensor | no cell; 13 signal nets on M1 to M6 over the sensor and its halo (open) | `make keepout-check` (top route 5) | 0072979 |
 | Reset | no control output unknown after reset | none unknown in the four-state simulation of the final netlists | `make reset-x-check` (top route 5, slice route 3, safety route 3) | 0072979 |
-| Static drop in the safety partition | 0.5% per rail | 1.18% VDD, 0.93% VSS at the SRAM clock buffers in the top rows of the west channel (0.79%/0.89% in safety route 4 with smaller buffers there) | safety route 5 | baf48da |
+| Static drop in the safety partition | 0.5% per rail | 0.38% VDD, 0.33% VSS with M5 straps at 2.7 um (1.18%/0.93% in safety route 5) | safety route 7, full `signoff run` | 966ae54 |
 | Scan | chains of at most about 1,000 flops, one clock each | slice 11 x 953 to 987 and 86, safety 3 x 475 to 478 and 478, top 5 x 744 and 180; every chain shifts in simulation on the final netlists: the slice's and the safety partition's alone (slice route 3, safety route 3), and all 58 chains of the top with the partitions in it (top route 5) | `make scan-check-<level>` (`SCAN_STAGE=final`) | 33c02be, 1aa9e08, 0072979 |
 | Mutants caught | 26 of 30 and 14 of 20 per level | top 27 and 20, slice 29 and 19 (the old survivor on the flip settings now caught), safety 29 and 20 with its own bench (26 and 18 with the top bench alone, which is what a release counts) | `signoff --only mutants`, full runs of slice route 4 and safety route 5 | 0072979, 0b998ff, baf48da |
 | RTL freeze | outlines from the frozen RTL | declared; slice 270.000 x 51.300 um, safety 133.650 x 43.200 um, die 290.088 x 309.960 um (1.069:1) | specification, section RTL freeze and outlines | ac6f285 |
@@ -45,17 +45,17 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 
 The three size figures are far from the estimates. The slice holds two full copies of its route table and input buffers in flops, and the flow maps for delay. The safety partition's logic is small beside its SRAMs. Nothing was added or left out to move a count, and `SHADOW_DELAY` was set to 1, the value nearest the slice's estimate.
 
-The top's power in the sustained workload is 17.2 mW, the safety partition's 33.7 mW (safety route 5) and the slice's 24.4 mW (slice route 4), each from its own full run. The top's DRC found 1,610 markers on the 186 windows that sign-off draws (1,552 of them M4.W.3, vertical M4 at an even multiple of the minimum width), and is open. Detailed routing was the long stage on this machine. With its cells spread at 58% target density, the slice's now takes 83.6 minutes at eight threads with no marker left (slice route 4; 4.1 hours in slice route 3), and the safety partition's 44 minutes at four (safety route 5). The top's took 3.95 hours at twelve threads (top route 5) and has not been repeated on the new partitions.
+The top's power in the sustained workload is 17.2 mW (top route 5), the safety partition's 33.7 mW (safety route 7) and the slice's 23.8 mW (slice route 5), each from its own full run. The top's DRC found 1,610 markers on the 186 windows that sign-off draws (1,552 of them M4.W.3, vertical M4 at an even multiple of the minimum width), and is open. Detailed routing is the long stage on this machine. The slice's takes 92.7 minutes at eight threads with no marker left (slice route 5, beside other runs; 83.6 minutes alone in slice route 4, 4.1 hours in slice route 3), and the safety partition's 47 minutes at four (safety route 7). The top's took 3.95 hours at twelve threads (top route 5) and has not been repeated on the new partitions.
 
-![Routed slice partition (slice route 4, final database): primary copy in the north fence, shadow in the south fence, delay lines and comparator in the band between](runs/img/sxb_slice_route4_final.png)
+![Routed slice partition (slice route 5, final database): primary copy in the north fence, shadow in the south fence, delay lines and comparator in the band between](runs/img/sxb_slice_route5_final.png)
 
 ## Status
 
-This checkout holds the specification, the frozen RTL at full size, the testbenches and reference model, the protocol models, the constraints, and the flow from synthesis through clock trees, routing, an ECO stage, the final database and GDS, with scan chains stitched at every level. The partitions were rebuilt on the current flow: slice route 4 (frozen outline, the comparator's flip-register copies, placement at 58% density) and safety route 5 (the tree of partition clock 2) are routed to GDS with full `signoff run`s that end SIGNOFF OPEN, every failing check on its pending row. The top's latest routed run is still top route 5, built on slice route 3 and safety route 3, whose full run ended SIGNOFF FAIL; its rows in `tb/pending` describe that run. Nothing is signed off.
+This checkout holds the specification, the RTL at full size (frozen, with one change since: the compare results' second register stage, run record *Slice compare 3*), the testbenches and reference model, the protocol models, the constraints, and the flow from synthesis through clock trees, routing, an ECO stage, the final database and GDS, with scan chains stitched at every level. Both partitions were rebuilt on it: slice route 5 ends SIGNOFF OPEN in its recorded full run, with setup and its VSS drop on their pending rows, and safety route 7 ends SIGNOFF FAIL on its die area and one scan-chain end at a synchronizer stage, both fixed in the flow for safety route 8, which was still running when this was written. The top's latest routed run is still top route 5, built on slice route 3 and safety route 3, whose full run ended SIGNOFF FAIL; its rows in `tb/pending` describe that run. Top route 7 (the top on the new partitions' views) reached its global route. Nothing is signed off.
 
-Closed: the specification and interface document, the review table (with a fresh review of the changed partition trees), the link and pipeline models, the RTL of every unit at full size and its freeze, the top-level testbench and the benches of the safety partition and the slice alone, the reference model, constraints by level and mode, the flow through placement at every level with scan chains stitched and simulated, the clock-tree, routing, ECO, final and GDS stages, the slice's detailed route in 83.6 minutes with no marker, the safety partition's clock tree within its aims (252.0 ps insertion, 31.4 ps spread at SS), the partitions' clock pins, DRC, LVS, equivalence, gate-level simulation and die-area goals, the top's clock trunk, grid and bump plan, the scan ports' functional-mode exception with its netlist proof, flat timing across the levels on the final data of top route 5, and the project's own sign-off-stage checks with their bad inputs.
+Closed: the specification and interface document, the review table (with a fresh review of the changed partition trees), the link and pipeline models, the RTL of every unit at full size and its freeze, the compare results' second register stage with its budgets (a mismatch reaches `fault_*` in 6 cycles at D = 1, inside the requirement's 7), the top-level testbench and the benches of the safety partition and the slice alone, the reference model, constraints by level and mode, the flow through placement at every level with scan chains stitched and simulated, the clock-tree, routing, ECO, final and GDS stages, the partitions' detailed routes with no marker, both partitions' register spread within 40 ps (slice 35.8 ps, safety 38.5 ps on extracted wires), the slice's slew limits, the safety partition's routing and static drop (0.38%/0.33%), the partitions' clock pins, DRC, LVS, equivalence, gate-level simulation, the slice's die-area goal, the top's clock trunk, grid and bump plan, the scan ports' functional-mode exception with its netlist proof, flat timing across the levels on the final data of top route 5, and the project's own sign-off-stage checks with their bad inputs.
 
-Open (each in `tb/pending`): the slice's setup at sign-off (-64.5 ps at SS on the comparator, -25.5 ps on one output budget), 4 slew pins and its VSS drop (0.523%), with no ECO stage run on it and a register spread of 91.6 ps; the safety partition's hold at the compare inputs from the slices (-14.0 ps at FF), which its budget cannot close under the derates, 2 router markers beside an SRAM grid strap (its ECO stage stopped on DRT-1231) and its drop (1.18%/0.93%); the utilization check on both partitions' final databases; and every row of top route 5 (setup -133.8 ps, hold -34.8 ps, router markers and shorts, slew, clock skew and slew, taps, drop, DRC, keep-out, flat budgets). The compare results from the slices to the safety partition need a second register stage inside the fault bound, which is not yet in the RTL.
+Open (each in `tb/pending`): the slice's setup at sign-off (-32.6 ps at SS in the primary's route table, -3.2 ps on the `cmp_exact` output budget) and its VSS drop (0.535%), with no ECO stage run on it; the safety partition's hold at the compare inputs from the slices (-13.9 ps at FF on 12 endpoints), where the window now holds a buffer that the ECO stage's hold pass did not insert; the utilization check on both partitions' final databases (64.6% and 63.9%); the top's global route, whose convergence did not repeat from the same database and which lost 1.4 ns of setup after its first legalization in top global route 1, cause not found; and every row of top route 5 (setup -133.8 ps, hold -34.8 ps, router markers and shorts, slew, clock skew and slew, taps, drop, DRC, keep-out, flat budgets).
 
 Hand-off: `make handoff` builds the views that chip integration takes (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level, and the sensor's views) into `build/handoff`, and `doc/integration.rst` tells an integrator how to use them. The exit criteria's current figures are in `runs/handoff-1.rst`: the sensor's configuration interface closes against its Liberty at SS and FF (hold at FF 58.2 ps the least), its rail is at 0.301% and the feedthrough passes, while the sensor keep-out and the flat partition budgets fail (top route 5).
 
