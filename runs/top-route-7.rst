@@ -1,0 +1,68 @@
+Top route 7: the top's tree on the views of slice route 5 and safety route 7
+============================================================================
+
+This run built the top from synthesis with the flow of commit 5a219f9 (the
+channel above the safety partition closed to global placement, from top
+global route 1) on the views of slice route 5 and safety route 7, at four
+threads: ``make grt-sxb_top THREADS=4``. Stage times: synthesis 5 s,
+floorplan 8 s, grid 70 s, global placement 55 s, placement 61 s, clock tree
+91 s.
+
+Clock tree
+----------
+
+The views give the slice 267.2 ps of insertion (239.8 to 294.5 ps across its
+registers) and the safety partition 213.8 ps (188.5 to 239.1 ps), where
+slice route 4's view gave 315.9 ps. The trunk drives each partition's pin
+that much earlier than the top's own registers::
+
+   clk arrivals at clock tree stage, after the balance, SS, midway between early and late (ps)
+   u_safety/clk      561.1   pin 347.3, view 188.5 to 239.1
+   u_slice0/clk      560.0   pin 292.8, view 239.8 to 294.5
+   u_slice2/clk      570.0   pin 302.9, view 239.8 to 294.5
+   port registers    3149    539.1  551.6  570.5   spread 31.4
+   top registers: mean 551.3 ps, farthest 19.2 ps from it
+   latest register behind the clk pin: 597.4 ps (partitions by their view's latest path)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at the tree stage (SS)
+     - Top route 6
+     - Top route 7
+   * - setup WNS, TNS
+     - -15.5 ps, -0.04 ns
+     - -0.3 ps, -0.0003 ns
+   * - hold at SS / FF
+     - +16.4 / +13.9 ps
+     - +17.4 / +14.6 ps
+   * - top registers about their mean
+     - 572.9 +- 17.7 ps
+     - 551.3 +- 19.2 ps
+   * - port registers' spread
+     - 27.9 ps
+     - 31.4 ps
+   * - latest register behind ``clk``, partitions included
+     - 644.4 ps
+     - 597.4 ps
+   * - hold buffers
+     - 3,884
+     - 3,522
+
+The port registers stay inside sign-off's 46.9 ps skew limit at this stage.
+The insertion from the die's ``clk`` pin to its latest register, 597.4 ps,
+still misses the 500 ps that the top aims at. The slice's own tree is 267.2
+ps of it.
+
+Global route
+------------
+
+The global route stage started at 22:58 UTC. Its route had not converged
+after 42 extra rounds at the time of writing. Top global route 1 routed the
+same floorplan with no overflow after 28 rounds, and a rerun of that record
+took about 52 rounds from the same database, so the router does not repeat
+at four threads and its convergence there is marginal. The stage's end
+figures are not in this record.
+
+Not run: detailed route, final stage and sign-off of the top on these views.
