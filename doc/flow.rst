@@ -286,7 +286,11 @@ These figures are those of the frozen RTL, and the locked limits hold them as
 the die area of each level. The slice keeps its 186 rows after a later RTL
 change, and its utilization moves instead. The comparator's changes after
 the freeze would otherwise have grown it to 188 rows (slice compare 1) and
-190 rows (slice compare 2), and the die with it, past those limits.
+190 rows (slice compare 2), and the die with it, past those limits. The
+safety partition likewise keeps its 133.650 um width, and its three channels
+take what the width leaves (10.800 um each). The compare results' second
+stage had grown it to 133.812 um in safety route 7, whose die area then
+failed its locked limit.
 
 Slice
 -----

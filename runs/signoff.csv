@@ -1,7 +1,7 @@
 name,figure,value
 sxb_safety,bench_cycles,4933
-sxb_safety,bench_extra_flip_latency_cycles,5
-sxb_safety,bench_fault_latency_cycles,5
+sxb_safety,bench_extra_flip_latency_cycles,6
+sxb_safety,bench_fault_latency_cycles,6
 sxb_safety,bench_feedthrough_cycles,2
 sxb_safety,bench_full_rate_16_credits,1
 sxb_safety,bench_latency_cycles,6
@@ -10,22 +10,22 @@ sxb_safety,bench_rate_below_min_credits,0.875
 sxb_safety,bench_target_beats_per_cycle,1
 sxb_safety,bench_window_end_ns,4593
 sxb_safety,bench_window_start_ns,789
-sxb_safety,cell_area_um2,1366.71
-sxb_safety,core_area_um2,5583.85
-sxb_safety,die_area_um2,5773.68
+sxb_safety,cell_area_um2,1383.85
+sxb_safety,core_area_um2,5590.67
+sxb_safety,die_area_um2,5780.68
 sxb_safety,excepted_endpoints,1308
 sxb_safety,exceptions,12
-sxb_safety,hold_slack_ns,-0.013988
+sxb_safety,hold_slack_ns,-0.014714
 sxb_safety,max_delays_ns,10.9375
 sxb_safety,period_ns,0.9375
-sxb_safety,power_mw,33.7371
-sxb_safety,setup_slack_ns,0.013025
-sxb_safety,synth_cells,7008
-sxb_safety,timed_endpoints,8772
-sxb_safety,wire_length_um,78761.1
+sxb_safety,power_mw,33.7363
+sxb_safety,setup_slack_ns,0.006212
+sxb_safety,synth_cells,7152
+sxb_safety,timed_endpoints,8788
+sxb_safety,wire_length_um,78025.1
 sxb_slice,bench_cycles,4933
-sxb_slice,bench_extra_flip_latency_cycles,5
-sxb_slice,bench_fault_latency_cycles,5
+sxb_slice,bench_extra_flip_latency_cycles,6
+sxb_slice,bench_fault_latency_cycles,6
 sxb_slice,bench_feedthrough_cycles,2
 sxb_slice,bench_full_rate_16_credits,1
 sxb_slice,bench_latency_cycles,6
@@ -34,19 +34,19 @@ sxb_slice,bench_rate_below_min_credits,0.875
 sxb_slice,bench_target_beats_per_cycle,1
 sxb_slice,bench_window_end_ns,4593
 sxb_slice,bench_window_start_ns,789
-sxb_slice,cell_area_um2,8583.6
+sxb_slice,cell_area_um2,8724.42
 sxb_slice,core_area_um2,13505.2
 sxb_slice,die_area_um2,13851
 sxb_slice,excepted_endpoints,136
 sxb_slice,exceptions,12
-sxb_slice,hold_slack_ns,0.004223
+sxb_slice,hold_slack_ns,0.007653
 sxb_slice,max_delays_ns,10.9375
 sxb_slice,period_ns,0.9375
-sxb_slice,power_mw,24.4092
-sxb_slice,setup_slack_ns,-0.064461
-sxb_slice,synth_cells,39713
-sxb_slice,timed_endpoints,44408
-sxb_slice,wire_length_um,539996
+sxb_slice,power_mw,23.8439
+sxb_slice,setup_slack_ns,-0.032621
+sxb_slice,synth_cells,39766
+sxb_slice,timed_endpoints,44504
+sxb_slice,wire_length_um,531741
 sxb_top,bench_cycles,4933
 sxb_top,bench_extra_flip_latency_cycles,5
 sxb_top,bench_fault_latency_cycles,5
