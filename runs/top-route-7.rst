@@ -58,11 +58,21 @@ ps of it.
 Global route
 ------------
 
-The global route stage started at 22:58 UTC. Its route had not converged
-after 42 extra rounds at the time of writing. Top global route 1 routed the
-same floorplan with no overflow after 28 rounds, and a rerun of that record
-took about 52 rounds from the same database, so the router does not repeat
-at four threads and its convergence there is marginal. The stage's end
-figures are not in this record.
+The route converged with no overflow after 73 extra rounds, in 36.8 minutes
+(the stage's route step with pin access took 2,326 s), on 606,621 um of
+wire. Top global route 1 routed the same floorplan after 28 rounds, and a
+rerun of that record from the same database took about 52, so the router
+does not repeat at four threads and the floorplan leaves it little room.
+The longer route cost timing. Before repair the estimate gave::
+
+   tns max -258736.4
+   tns min -365091.0
+   clk   -426.2   (hold, SS)
+   clk  -1111.2   (setup, SS)
+
+Top global route 1 started its repair at -534.5 ps of setup and -51.3 ps of
+hold, and top route 5 at -1,544.2 and -196.1 ps. The repair was still
+running at the time of writing, so the stage's end figures are not in this
+record.
 
 Not run: detailed route, final stage and sign-off of the top on these views.
