@@ -284,7 +284,11 @@ the fitted layer RC.
        and the last pass ran. The legalization after the first two passes had
        taken the compare inputs from -3.6 to -8.6 ps at FF, and none of them
        had the setup room for a buffer (C6), so the stage still ended at -8.6
-       ps on ``cmp_flag[0]`` to ``flag_q[0]``.
+       ps on ``cmp_flag[0]`` to ``flag_q[0]``. The change is merged. In slice
+       route 5 the last pass legalized its 28 buffers within the limit and
+       the stage ended with hold met at FF (+10.0 ps). In safety route 7 the
+       limit left 12 cells unplaced below the compare inputs' pins, the stage
+       now legalizes again without it there, and it ended at -2.8 ps at FF.
    * - C6
      - The second hold pass left the safety partition's compare inputs at -4.1
        ps at FF with 2.8 ps of setup slack at SS (safety route 4, as the plan
@@ -306,7 +310,11 @@ the fitted layer RC.
        balanced to 31.4 ps. A minimum input delay needs the slice to promise
        it at its outputs, whose setup already misses by 25.5 ps (slice route
        4), so the window only moves. A second register stage for the compare
-       results, inside the fault bound, is the fix that remains.
+       results, inside the fault bound, is the fix that remains. It is in the
+       RTL since slice compare 3, and those inputs keep 234.375 ps. In safety
+       route 7 setup at SS has 97.2 ps to spare on them, and hold at FF still
+       misses by 13.9 ps on 12 of them, since the ECO stage's hold pass
+       inserted no buffer there; that is a repair fault now, not a window.
    * - C7
      - The port delays count from the registers' mean arrival, which the SDC
        finds when it is read. The global route stage reads it before any wire
