@@ -192,3 +192,19 @@ which is safety route 8.
 
 Bench, coverage, mutants, equivalence, gate-level simulation, LVS, DRC,
 clocks and power pass. The power in the sustained workload is 33.7 mW.
+
+Safety route 8
+--------------
+
+Safety route 8 rebuilt the partition from its floorplan with those two
+changes (commit 3e1ccaa). The floorplan gave the frozen outline::
+
+   safety outline 133.650 x 43.200 um, channels 10.800 um, 54.1% utilization
+
+and the scan stitching kept 88 synchronizers in order (85 second stages
+moved), where the first try of the change had matched none of the
+``command_pattern`` registers by their escaped names. Its detailed route
+had 4,555, 895, 680, 94, 48, 36 and 35 markers after its first seven rounds
+(safety route 7: 3,726, 597, 435, 33, 26, 26, 7) and was still running when
+this record was written, so it has no sign-off figures here.
+
