@@ -204,7 +204,7 @@ changes (commit 3e1ccaa). The floorplan gave the frozen outline::
 and the scan stitching kept 88 synchronizers in order (85 second stages
 moved), where the first try of the change had matched none of the
 ``command_pattern`` registers by their escaped names. Its detailed route
-had 4,555, 895, 680, 94, 48, 36 and 35 markers after its first seven rounds
+had 4,555, 895, 680, 94, 48, 36, 35 and 35 markers after its first eight rounds
 (safety route 7: 3,726, 597, 435, 33, 26, 26, 7) and was still running when
 this record was written, so it has no sign-off figures here.
 

@@ -71,8 +71,16 @@ The longer route cost timing. Before repair the estimate gave::
    clk  -1111.2   (setup, SS)
 
 Top global route 1 started its repair at -534.5 ps of setup and -51.3 ps of
-hold, and top route 5 at -1,544.2 and -196.1 ps. The repair was still
-running at the time of writing, so the stage's end figures are not in this
-record.
+hold, and top route 5 at -1,544.2 and -196.1 ps. Repair of slew and
+capacitance added 2,115 buffers on 1,004 nets, and the setup pass ended far
+short, on the feedthrough::
+
+   final |     141 |    1118 |        0 |      0 |     0 |    -0.0% | -415.448 |  -121075.2 |  -138521.0 |    553 | npu_rd_out\[150\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 3083 endpoints with hold violations.
+
+Top global route 1 closed the same feedthrough paths to +4.2 ps after its
+28-round route, so the 73-round route's detours are the likeliest cause, but
+the feedthrough's routed length was not measured. The hold pass was still
+running at landing, so the stage's end figures are not in this record.
 
 Not run: detailed route, final stage and sign-off of the top on these views.

@@ -55,7 +55,7 @@ This checkout holds the specification, the RTL at full size (frozen, with one ch
 
 Closed: the specification and interface document, the review table (with a fresh review of the changed partition trees), the link and pipeline models, the RTL of every unit at full size and its freeze, the compare results' second register stage with its budgets (a mismatch reaches `fault_*` in 6 cycles at D = 1, inside the requirement's 7), the top-level testbench and the benches of the safety partition and the slice alone, the reference model, constraints by level and mode, the flow through placement at every level with scan chains stitched and simulated, the clock-tree, routing, ECO, final and GDS stages, the partitions' detailed routes with no marker, both partitions' register spread within 40 ps (slice 35.8 ps, safety 38.5 ps on extracted wires), the slice's slew limits, the safety partition's routing and static drop (0.38%/0.33%), the partitions' clock pins, DRC, LVS, equivalence, gate-level simulation, the slice's die-area goal, the top's clock trunk, grid and bump plan, the scan ports' functional-mode exception with its netlist proof, flat timing across the levels on the final data of top route 5, and the project's own sign-off-stage checks with their bad inputs.
 
-Open (each in `tb/pending`): the slice's setup at sign-off (-32.6 ps at SS in the primary's route table, -3.2 ps on the `cmp_exact` output budget) and its VSS drop (0.535%), with no ECO stage run on it; the safety partition's hold at the compare inputs from the slices (-13.9 ps at FF on 12 endpoints), where the window now holds a buffer that the ECO stage's hold pass did not insert; the utilization check on both partitions' final databases (64.6% and 63.9%); the top's global route, whose convergence does not repeat from the same database (28 extra rounds in top global route 1, 73 in top route 7, which began its repair at -1,111.2 ps of setup) and which lost 1.4 ns of setup after its first legalization in top global route 1, cause not found; and every row of top route 5 (setup -133.8 ps, hold -34.8 ps, router markers and shorts, slew, clock skew and slew, taps, drop, DRC, keep-out, flat budgets).
+Open (each in `tb/pending`): the slice's setup at sign-off (-32.6 ps at SS in the primary's route table, -3.2 ps on the `cmp_exact` output budget) and its VSS drop (0.535%), with no ECO stage run on it; the safety partition's hold at the compare inputs from the slices (-13.9 ps at FF on 12 endpoints), where the window now holds a buffer that the ECO stage's hold pass did not insert; the utilization check on both partitions' final databases (64.6% and 63.9%); the top's global route, whose convergence does not repeat from the same database (28 extra rounds in top global route 1, 73 in top route 7, whose setup repair ended at -415.4 ps on the feedthrough) and which lost 1.4 ns of setup after its first legalization in top global route 1, cause not found; and every row of top route 5 (setup -133.8 ps, hold -34.8 ps, router markers and shorts, slew, clock skew and slew, taps, drop, DRC, keep-out, flat budgets).
 
 Hand-off: `make handoff` builds the views that chip integration takes (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level, and the sensor's views) into `build/handoff`, and `doc/integration.rst` tells an integrator how to use them. The exit criteria's current figures are in `runs/handoff-1.rst`: the sensor's configuration interface closes against its Liberty at SS and FF (hold at FF 58.2 ps the least), its rail is at 0.301% and the feedthrough passes, while the sensor keep-out and the flat partition budgets fail (top route 5).
 
