@@ -20,10 +20,25 @@ if {$level eq "sxb_top"} {
   # 9 um wide, so at 5.4 um each held a single pair, and the BUFx16f SRAM clock buffers at the
   # channel edges fed their 18 nm rails from 3.4 um away (1.18% drop in safety route 5).
   set m5_pitch [dict get {sxb_slice 5.4 sxb_safety 2.7} $level]
+  set m5_offset 0.3
+
+  # The slice's M5 pitch is shortened so that a whole number of pitches spans its core and the
+  # last pair stands as close to the east edge as the first does to the west. At 5.4 um the last
+  # pair stood 3.8 um inside the east edge, and the output buffers stacked there fed their rails
+  # from that side alone (0.535% VSS drop at output651 in slice route 5).
+  if {$level eq "sxb_slice"} {
+    set core [[ord::get_db_block] getCoreArea]
+    set core_width [expr {double([$core dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set pair_width [expr {2 * 0.12 + 0.072}]
+    set span [expr {$core_width - 2 * $m5_offset - $pair_width}]
+    set m5_pitch [expr {floor(1000.0 * $span / ceil($span / $m5_pitch)) / 1000.0}]
+    puts [format "M5 straps every %.3f um over a %.3f um core" $m5_pitch $core_width]
+  }
+
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 \
     -extend_to_boundary
   add_pdn_connect -grid core -layers {M1 M2}
