@@ -60,16 +60,21 @@ foreach net [$block getNets] {
 }
 
 # Repair: slew and capacitance, setup, then hold, with small margins (ps). Each pass is bounded.
-# Hold repair may use the HB delay cells, as in the earlier stages. There is no second pass with
-# plain buffers here: the legalizer moved such buffers up to 30 um from the full rows at the
-# safety partition's compare inputs, and their new wires took the setup there from +7.2 to
-# -84.8 ps (safety route 4).
+# The setup pass takes up to 30 iterations: on the slice's routed database it stopped at -5.7 ps
+# after 10, and reached +0.6 ps after 30, nearly all by threshold voltage swaps (slice ECO 1).
+# The first hold pass may use the HB delay cells, as in the earlier stages. Repair skips an
+# endpoint whose setup slack is below the delay of the cell it picked, and with the HB cells open
+# it picks a long one: at the safety partition's compare inputs it inserted nothing for 21
+# endpoints with 91 to 97 ps of setup left (safety route 7). A second pass with plain buffers
+# takes those windows, and keeps 30 ps of setup beside each buffer, since legalization may move
+# it away from the full rows at those inputs (safety route 4 lost 92 ps of setup that way).
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100 -max_iterations 10
+repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100 -max_iterations 30
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 set_dont_use $dont_use
+repair_timing -hold -setup_margin 30 -hold_margin 5 -max_buffer_percent 5
 if {[llength [$block getGroups]]} {
   puts "buffers joined to fences: [join_fences $block]"
 }
@@ -87,9 +92,11 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $cells_before] + [dict size $new_cells] - [llength [$block getInsts]]}]
 
-# Legalization moves only new cells and cells that grew. Every other cell is locked for it and
-# gets its own status back afterwards. A threshold voltage swap keeps its width and its place: left
-# free, such swaps were shuffled among the grown cells' sites by up to 12.6 um (safety route 5).
+# Legalization moves only new cells and cells that grew, within 10 um along the rows and 2 um
+# across them where it can, as in the global route stage's last legalization. Every other cell is
+# locked for it and gets its own status back afterwards. A threshold voltage swap keeps its width
+# and its place: left free, such swaps were shuffled among the grown cells' sites by up to 12.6 um
+# (safety route 5).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -103,7 +110,10 @@ foreach inst [$block getInsts] {
   lappend locked $inst
 }
 if {[dict size $new_cells] || [dict size $resized]} {
-  detailed_placement -max_displacement {2000 400}
+  if {[catch {detailed_placement -max_displacement {10 2}} message]} {
+    puts "legalization within 10 x 2 um failed ($message), legalized without that limit"
+    detailed_placement -max_displacement {2000 400}
+  }
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -159,8 +169,10 @@ dict for {name inst} $new_cells { dict incr counts [[$inst getMaster] getName] }
 dict for {master count} $counts { puts "  new $master: $count" }
 
 # Incremental global route of the changed nets, then detailed routing, bounded in rounds like the
-# routing stage
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+# routing stage. Congestion is allowed here and reported: a net taken up again for a router marker
+# at an SRAM pin found no free guide beside the M5 obstruction there and stopped the stage with
+# GRT-0116 (safety route 8), while the detailed router works such a spot out on its own.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/eco_congestion.rpt
 # The clock nets that are not routed again lose the tree's non-default rule. Read back from the
 # database, their tapered pin wires were held to the rule's doubled spacing, and the router found
 # 96 M1 and M2 markers at the clock buffers of a database that its own stage had left with 2. Its
