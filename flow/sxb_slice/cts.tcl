@@ -9,6 +9,77 @@ set_wire_rc -clock -layers {M4 M5 M6}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R -buf_list BUFx12f_ASAP7_75t_R \
   -sink_clustering_enable -repair_clock_nets -no_obstruction_aware
 
+# The ring's output registers follow their pins east along the south edge, while the ring node's
+# registers sit near x 20 um, and the H-tree hung the eastern ones on leaves up to 86 um away
+# (114.9 ps of clock slew at SS after global route). Registers more than 20 um from their leaf
+# buffer move to new leaves, grouped within 30 um in x, under one new branch buffer on the root
+# net, so that they stay three buffers deep like the rest.
+set ring_leaf_reach 20.0
+set ring_group_span 30.0
+set dbu [$block getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set far {}
+set root_net ""
+foreach net [$block getNets] {
+  if {![string match "clknet_*ring_clk" [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf [$driver getInst]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $ring_leaf_reach * $dbu} continue
+    lappend far [list $x $y $iterm]
+    set branch [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+    set root_net [[$branch findITerm A] getNet]
+  }
+}
+
+set groups {}
+set group {}
+foreach sink [lsort -integer -index 0 $far] {
+  if {[llength $group] && [lindex $sink 0] - [lindex $group 0 0] > $ring_group_span * $dbu} {
+    lappend groups $group
+    set group {}
+  }
+  lappend group $sink
+}
+if {[llength $group]} { lappend groups $group }
+
+proc new_clock_buffer {block master name input x y} {
+  set buffer [odb::dbInst_create $block $master "clkbuf_$name"]
+  set net [odb::dbNet_create $block "clknet_$name"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+if {[llength $groups]} {
+  set centres {}
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    lappend centres [list $x $y]
+  }
+  set branch_x [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 0}]] / [llength $centres]}]
+  set branch_y [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 1}]] / [llength $centres]}]
+  set branch_net [new_clock_buffer $block $leaf_master ring_branch $root_net $branch_x $branch_y]
+  set index 0
+  foreach group $groups centre $centres {
+    set leaf_net [new_clock_buffer $block $leaf_master ring_leaf_$index $branch_net {*}$centre]
+    incr index
+    foreach sink $group {
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect $leaf_net
+    }
+  }
+}
+puts "ring_clk leaves: [llength $far] registers moved to [llength $groups] new leaf buffers"
+
 # Scan flops of one input buffer sit interleaved under eight clock gates, so a chain stitched by
 # placement alone passed from one gate's leaf to another's at almost every hop. Each hop is a
 # QN to SI wire with no logic, and the two leaves share nothing below the gates' common driver,
