@@ -1094,6 +1094,15 @@ partition. The top's global-route hook (``flow/sxb_top/global_route.tcl``) adds 
 with no capacity, so that M7 stays open and no signal is routed on M8. Detailed routing stops at
 M7.
 
+With M8 in the range, the router still halves M7 over every macro, to leave room for vias up
+from a layer whose neighbour below is obstructed. Over a partition no net on M7 can change
+layer, so the reserve only takes away tracks: 4 of the 8 that an M7 gcell holds. The feedthrough
+bus needs 4.5 tracks a gcell in its 37 um band, which the router could then never fit, and top
+route 7 negotiated for 73 rounds before it converged on long detours. The hook sets M7's
+adjustment to -1.0, which doubles the layer back over the macros. Outside them it counts twice
+the tracks. The routes stay at or below 8 nets a gcell there, except in a few gcells of the
+sensor's halo west of its pins (top global route 2).
+
 The same hook gives M4 and M5 their full capacity, since at the top they reach no cell pin and
 the common 10% reserve for pin access only narrows the channels, and it raises the global
 router's negotiation rounds from the stage's 30 to 100 for the top alone (the router's own

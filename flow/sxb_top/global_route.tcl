@@ -12,11 +12,11 @@ set_global_routing_layer_adjustment M8 1.0
 # room for vias that would have to climb to it. Over the partitions that takes M7 from 8 tracks a
 # gcell to 4, although nothing there can change layer: M6 belongs to the partition and M8 carries
 # no signal. The feedthrough bus alone needs 4.5 tracks a gcell in its band (every other M7
-# track), so the band overflowed by one bit in every other gcell column along the full height of
-# each slice, the router pushed bits and test lanes out sideways through the channels, and top
-# route 7 took 73 extra rounds and 607 mm of wire. A negative adjustment doubles M7 back. Outside
-# the macros it then counts 16 tracks where there are 8. The routes keep to 8 nets a gcell there
-# except in the sensor's halo, west of its pins, where up to 12 run over a few gcells.
+# track), so the band could never hold it, the router pushed bits, test lanes and the clock trunk
+# out sideways through the channels, and top route 7 took 73 extra rounds and 607 mm of wire. A
+# negative adjustment doubles M7 back. Outside the macros it then counts 16 tracks where there
+# are 8. The routes keep to 8 nets a gcell there except in the sensor's halo, west of its pins,
+# where up to 12 run over a few gcells.
 set_global_routing_layer_adjustment M7 -1.0
 
 # Clock nets keep to M6 and M7, the layers that the clock tree stage estimates them on, with M8
