@@ -25,11 +25,10 @@ route_threads = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
 
 # ECO=0 (or ECO_sxb_slice=0 for one level) takes the final stage straight from the routed
 # database. The ECO stage's detailed route reads every tile again, which costs the slice about
-# as long as a full route, so a first pass can skip it. The final stamp records the choice. The
-# slice's and the top's recorded final databases come straight from their routes, so those two
-# levels skip it unless the command line sets ECO_<level>=1.
+# 18 minutes at eight threads, so a first pass can skip it. The final stamp records the choice.
+# The top's recorded final database comes straight from its route, so the top skips it unless
+# the command line sets ECO_sxb_top=1.
 ECO ?= 1
-ECO_sxb_slice ?= 0
 ECO_sxb_top ?= 0
 eco_skipped = $(filter 0,$(or $(ECO_$(1)),$(ECO)))
 final_source = $(if $(call eco_skipped,$(1)),route,eco)

@@ -80,7 +80,8 @@ short, on the feedthrough::
 
 Top global route 1 closed the same feedthrough paths to +4.2 ps after its
 28-round route, so the 73-round route's detours are the likeliest cause, but
-the feedthrough's routed length was not measured. The hold pass was still
-running at landing, so the stage's end figures are not in this record.
+the feedthrough's routed length was not measured. The stage was stopped in
+its hold pass, so its end figures are not in this record. Top global route 2
+found the cause of the long route and ran the stage again on this tree.
 
 Not run: detailed route, final stage and sign-off of the top on these views.
