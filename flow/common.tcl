@@ -86,6 +86,19 @@ proc set_layer_parasitics {} {
 # at SS, where its SLVT twin takes about 60.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*}
 
+# Hold repair with the HB delay cells open. Paths from input ports are left out of it: their
+# window is set by the port's budget, and an HB4xp67 placed by the tree stage on
+# cmp_syndrome[64] took 145.7 ps at SS there, leaving setup at -42.3 ps once routed (safety
+# route 8). Those paths are repaired with plain buffers by the passes that follow.
+proc repair_hold_with_delay_cells {args} {
+  set inputs [all_inputs -no_clocks]
+  set_false_path -hold -from $inputs
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold {*}$args
+  set_dont_use $::dont_use
+  unset_path_exceptions -hold -from $inputs
+}
+
 # A new buffer or inverter whose grouped neighbours all lie in one fence joins that fence, so that
 # the copies keep their spacing. Chains of new buffers are followed by repeating the pass.
 proc join_fences {block} {

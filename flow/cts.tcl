@@ -130,10 +130,9 @@ repair_timing -setup -skip_pin_swap -repair_tns 100 -max_iterations 10
 # The SRAMs' own hold check takes about 50 ps at their inputs, and the margin covers the
 # difference between placement parasitics and extraction. Hold repair may use the HB delay cells,
 # which the platform's list bars with the other *xp* sizes: with plain BUFx2 alone the safety
-# partition took 2,459 hold buffers, with HB cells 858.
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
-set_dont_use $dont_use
+# partition took 2,459 hold buffers, with HB cells 858. Paths from input ports wait for global
+# route, whose parasitics judge their narrow windows better.
+repair_hold_with_delay_cells -hold_margin 15 -max_buffer_percent 30
 
 # New buffers on the nets of one copy join its fence
 if {[llength [$block getGroups]]} {

@@ -62,19 +62,19 @@ foreach net [$block getNets] {
 # Repair: slew and capacitance, setup, then hold, with small margins (ps). Each pass is bounded.
 # The setup pass takes up to 30 iterations: on the slice's routed database it stopped at -5.7 ps
 # after 10, and reached +0.6 ps after 30, nearly all by threshold voltage swaps (slice ECO 1).
-# The first hold pass may use the HB delay cells, as in the earlier stages. Repair skips an
-# endpoint whose setup slack is below the delay of the cell it picked, and with the HB cells open
-# it picks a long one: at the safety partition's compare inputs it inserted nothing for 21
-# endpoints with 91 to 97 ps of setup left (safety route 7). A second pass with plain buffers
-# takes those windows, and keeps 30 ps of setup beside each buffer, since legalization may move
-# it away from the full rows at those inputs (safety route 4 lost 92 ps of setup that way).
+# The first hold pass may use the HB delay cells away from input ports, as in the earlier
+# stages. Repair skips an endpoint whose setup slack is below the delay of the cell it picked,
+# and with the HB cells open it picks a long one: at the safety partition's compare inputs it
+# inserted nothing for 21 endpoints with 91 to 97 ps of setup left (safety route 7). A second
+# pass with plain buffers takes those windows and the paths from input ports. It keeps 10 ps of
+# setup beside each buffer for legalization, which may move it away from the full rows at those
+# inputs (safety route 4 lost 92 ps of setup that way). A margin of 30 ps left route_error_q
+# unrepaired in safety route 8, where its window between hold at FF and setup at SS was 18 ps.
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100 -max_iterations 30
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-set_dont_use $dont_use
-repair_timing -hold -setup_margin 30 -hold_margin 5 -max_buffer_percent 5
+repair_hold_with_delay_cells -hold_margin 5 -max_buffer_percent 5
+repair_timing -hold -setup_margin 10 -hold_margin 5 -max_buffer_percent 5
 if {[llength [$block getGroups]]} {
   puts "buffers joined to fences: [join_fences $block]"
 }

@@ -42,14 +42,12 @@ report_checks -path_delay min_max -format slack_only -digits 1
 # above its estimate at the safety partition and the top (9% in the slice).
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap -repair_tns 100 -max_iterations 20
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-set_dont_use $dont_use
+repair_hold_with_delay_cells -hold_margin 10 -max_buffer_percent 30
 
 # Repair skips an endpoint whose setup slack is below the delay of the cell it picked, and with
 # the HB cells open it picks a long one. A second pass with plain buffers takes the narrow
-# windows. The tree stage has no such pass, because on placement parasitics it took the safety
-# partition's compare inputs 90 ps past their setup at global route.
+# windows and the paths from input ports. The tree stage has no such pass, because on placement
+# parasitics it took the safety partition's compare inputs 90 ps past their setup at global route.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 
 # New cells are legalized and their nets routed again
