@@ -87,7 +87,7 @@ proc set_layer_parasitics {} {
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*}
 
 # Hold repair with the HB delay cells open. Paths from input ports are left out of it: their
-# window is set by the port's budget, and an HB4xp67 placed by the tree stage on
+# window is set by the port's budget, and an HB4xp67 that an earlier hold pass placed on
 # cmp_syndrome[64] took 145.7 ps at SS there, leaving setup at -42.3 ps once routed (safety
 # route 8). Those paths are repaired with plain buffers by the passes that follow.
 proc repair_hold_with_delay_cells {args} {

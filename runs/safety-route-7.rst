@@ -206,5 +206,6 @@ moved), where the first try of the change had matched none of the
 ``command_pattern`` registers by their escaped names. Its detailed route
 had 4,555, 895, 680, 94, 48, 36, 35 and 35 markers after its first eight rounds
 (safety route 7: 3,726, 597, 435, 33, 26, 26, 7) and was still running when
-this record was written, so it has no sign-off figures here.
+this record was written. Its end, and safety route 9, are in *Safety routes 8
+and 9*.
 
