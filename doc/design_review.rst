@@ -314,7 +314,12 @@ the fitted layer RC.
        RTL since slice compare 3, and those inputs keep 234.375 ps. In safety
        route 7 setup at SS has 97.2 ps to spare on them, and hold at FF still
        misses by 13.9 ps on 12 of them, since the ECO stage's hold pass
-       inserted no buffer there; that is a repair fault now, not a window.
+       inserted no buffer there. That pass had picked HB delay cells longer
+       than the setup slack, and a plain-buffer pass now follows it (safety
+       routes 8 and 9). The window itself stays narrow at the 80% inputs:
+       ``route_error_q[0]`` had 18.4 ps between hold at FF and setup at SS in
+       safety route 8, one plain buffer with no margin, so the minimum input
+       delay of this case is the fix that remains for them.
    * - C7
      - The port delays count from the registers' mean arrival, which the SDC
        finds when it is read. The global route stage reads it before any wire

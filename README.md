@@ -14,17 +14,17 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 |---|---|---|---|---|
 | Fabric clock, slice placement | WNS at least -47 ps (5% of 0.9375 ns) | met (+0.006 ps after repair), where slice route 4 had -18.3 ps | slice route 5 | ab44a9a |
 | Fabric clock, slice after the clock tree and at global route | met at sign-off | tree -13.7 ps, TNS -0.26 ns; global route -64.7 ps, TNS -5.97 ns at the end of the stage, 32.1 ps below the final extraction (the aim is 20 ps); hold met at SS and FF | slice route 5 | ab44a9a |
-| Fabric clock, slice at sign-off (routed, extracted, no ECO stage) | setup and hold met | setup -32.6 ps at SS (85 endpoints, 0.62 ns in all, in the primary's route table to its test slot), output budget of `cmp_exact` -3.2 ps; met at TT; hold met (slice route 4: -64.5 ps, slice route 3: -270.0 ps) | slice route 5, full `signoff run` | ab44a9a |
-| Slice, other sign-off checks | SIGNOFF PASS | open: slack and VSS drop 0.535% (limit 0.5%); electrical (no slew pin over the limit), routing (no marker after a 92.7-minute detailed route), DRC, LVS, equivalence, gate-level simulation, clocks, crossings, power, mutants and the die-area goal pass; the register spread is 35.8 ps and the insertion 355.8 ps on extracted wires | slice route 5, full `signoff run` | ab44a9a |
+| Fabric clock, slice at sign-off (routed, extracted, ECO stage) | setup and hold met | setup -6.6 ps at SS (16 endpoints, 0.060 ns in all, in the primary's route table to its test slot), output budget of `cmp_exact` met; +60.7 ps at TT; hold +7.9 ps (slice route 5 without the ECO stage: -32.6 ps; slice route 3: -270.0 ps) | slice ECO 1, full `signoff run` | 902e735 |
+| Slice, other sign-off checks | SIGNOFF PASS | open: slack and VSS drop 0.535% (limit 0.5%); electrical (no slew pin over the limit), routing (no marker after the ECO stage's route), DRC, LVS, equivalence, gate-level simulation, clocks, crossings, power, mutants and the die-area goal pass; the register spread is 35.8 ps and the insertion 355.8 ps on extracted wires (slice route 5) | slice ECO 1, full `signoff run` | 902e735 |
 | Fabric clock, safety placement | WNS at least -47 ps | +68.6 ps | safety route 1 (placement) | 70666c7 |
 | Fabric clock, safety partition at sign-off (extracted, every mode and corner) | setup and hold met | setup +6.2 ps; hold -13.9 ps at FF on the compare inputs from the slices (12 endpoints; 88 in safety route 5), where the second register stage now leaves room for a buffer that repair did not insert | safety route 7, full `signoff run` with the ECO stage | 966ae54 |
 | Safety partition, other sign-off checks | SIGNOFF PASS | SIGNOFF FAIL in its recorded full run: the die area (5,780.7 um², locked 5,774, since the floorplan had sized the width from the grown cell area) and the crossings check (a scan chain ended on a `command_pattern` register) fail, both fixed in the flow for safety route 8; no router marker, drop 0.38% VDD and 0.33% VSS (1.18% and 0.93% in safety route 5), DRC, LVS, equivalence, gate-level simulation, clocks, power and mutants pass | safety route 7, full `signoff run` | 966ae54 |
 | Fabric clock, top placement and clock tree (partitions as abstracts) | WNS at least -47 ps at placement | +40.0 ps at placement, -42.0 ps after the clock tree (slice 0's reset copy to the egress valids), hold met at SS and FF (+20.9, +7.7 ps); the scan ports' setup is a proven false path in the functional mode (they missed by 195.5 ps before, top route 3) | top route 5 (release build, routed views) | 0072979 |
-| Fabric clock, top at global route (routed partitions' views) | met at sign-off | setup -154.7 ps at SS (feedthrough stage 1 to 2; safety test beats to the feeds of slices 0 and 1 -127.1 ps), TNS -1.90 ns; hold +35.8 ps at SS, -24.2 ps at FF, after 2,327 hold buffers (-196.1 ps before repair) | top route 5 | 0072979 |
+| Fabric clock, top at global route (routed partitions' views) | met at sign-off | setup +20.0 ps at SS after repair (-9.4 ps before it); hold +13.5 ps at SS and +10.0 ps at FF; the route converges in 13 extra rounds and repeats from a fresh session (top route 5: -154.7 ps, hold -24.2 ps at FF) | top global route 2, on the views of slice route 5 and safety route 7 | f220a81 |
 | Fabric clock, top at sign-off (routed, extracted, no ECO stage) | setup and hold met | setup -133.8 ps at SS (65 endpoints, 3.38 ns in all; safety test beats to the feeds of slices 1 and 0), output budget of `fault_status[1]` -41.2 ps; hold -34.8 ps at FF (1,049 endpoints), -24.1 ps at TT, -1.3 ps at SS (initiator inputs into the west column's lane registers) | top route 5, full `signoff run` | 0072979 |
 | Top, other sign-off checks | SIGNOFF PASS | SIGNOFF FAIL, 19 checks pass: 1,610 DRC markers (1,552 M4.W.3), 118 router markers (most at the safety partition's north-east corner), 12 shorts in LVS, 567 slew pins at SS (worst the slices' `test_mode` pins, 2.146 ns), 6 sensor pins over their capacitance limit, port-register clock skew 58.5 ps (limit 46.9) and 27 clock pins over 60 ps at TT, 17 cells over 30 um from a tap, drop VDD 1.86% and VSS 2.33% (limit 1.5%), crossings unlisted in that run (listed since, and passing alone); bench, coverage, mutants, equivalence with the RTL and the synthesized netlist, gate-level simulation, power, macros, grid, SDC and exceptions pass | top route 5, full `signoff run` | 0072979 |
 | Flat timing across the levels | setup and hold met, partition budgets held | setup -133.8 ps at SS, hold -1.5 ps at SS and -34.8 ps at FF in both modes, as the top alone; 38 of 80 written partition budgets miss | `make flat-timing` on the full runs of top route 5, slice route 3, safety route 3 | 0072979 |
-| Global route overflow | none | safety 0 (6 extra rounds at 58% placement density; 447 at 65%), slice 0, top 0 (top route 5 after 33 rounds; top global route 1 after 28 with the channel above the safety partition closed to placement) | safety route 7, slice route 5, top route 5, top global route 1 | 966ae54, ab44a9a, 0072979, fc7fdeb |
+| Global route overflow | none | safety 0 (6 extra rounds at 58% placement density; 447 at 65%), slice 0, top 0 after 13 extra rounds with M7 counted at its own tracks over the partitions (73 in top route 7) | safety route 7, slice route 5, top global route 2 | 966ae54, ab44a9a, f220a81 |
 | Sustained throughput per target | at least 0.99 beats per cycle | 1.000 | bench `+test=workload` | 0072979 |
 | Ingress to egress, no contention | at most 7 cycles | 6 | bench `+test=workload` | 0072979 |
 | Mismatch to `fault_*` after the beat leaves its slice | at most 7 cycles (D+5 = 6 at D = 1) | 6, with the compare results' second register stage | bench `+test=selftest` | e4a7ac4 |
@@ -51,11 +51,11 @@ The top's power in the sustained workload is 17.2 mW (top route 5), the safety p
 
 ## Status
 
-This checkout holds the specification, the RTL at full size (frozen, with one change since: the compare results' second register stage, run record *Slice compare 3*), the testbenches and reference model, the protocol models, the constraints, and the flow from synthesis through clock trees, routing, an ECO stage, the final database and GDS, with scan chains stitched at every level. Both partitions were rebuilt on it: slice route 5 ends SIGNOFF OPEN in its recorded full run, with setup and its VSS drop on their pending rows, and safety route 7 ends SIGNOFF FAIL on its die area and one scan-chain end at a synchronizer stage, both fixed in the flow for safety route 8, which was still running when this was written. The top's latest routed run is still top route 5, built on slice route 3 and safety route 3, whose full run ended SIGNOFF FAIL; its rows in `tb/pending` describe that run. Top route 7 (the top on the new partitions' views) reached its global route's repair. Nothing is signed off.
+This checkout holds the specification, the RTL at full size (frozen, with one change since: the compare results' second register stage, run record *Slice compare 3*), the testbenches and reference model, the protocol models, the constraints, and the flow from synthesis through clock trees, routing, an ECO stage, the final database and GDS, with scan chains stitched at every level. The slice's latest full run, slice ECO 1 (slice route 5 through the ECO stage), ends SIGNOFF OPEN with setup at -6.6 ps and its VSS drop on their pending rows. The safety partition's latest full run, safety route 7, ends SIGNOFF FAIL on its die area and one scan-chain end at a synchronizer stage, both fixed in the flow since. Safety routes 8 and 9 were not signed off (run record *Safety routes 8 and 9*). The top's latest routed run is still top route 5, built on slice route 3 and safety route 3, whose full run ended SIGNOFF FAIL; its rows in `tb/pending` describe that run. Top global route 2 made the top's global route converge in 13 rounds and end with setup and hold met on the views of slice route 5 and safety route 7. Nothing is signed off.
 
 Closed: the specification and interface document, the review table (with a fresh review of the changed partition trees), the link and pipeline models, the RTL of every unit at full size and its freeze, the compare results' second register stage with its budgets (a mismatch reaches `fault_*` in 6 cycles at D = 1, inside the requirement's 7), the top-level testbench and the benches of the safety partition and the slice alone, the reference model, constraints by level and mode, the flow through placement at every level with scan chains stitched and simulated, the clock-tree, routing, ECO, final and GDS stages, the partitions' detailed routes with no marker, both partitions' register spread within 40 ps (slice 35.8 ps, safety 38.5 ps on extracted wires), the slice's slew limits, the safety partition's routing and static drop (0.38%/0.33%), the partitions' clock pins, DRC, LVS, equivalence, gate-level simulation, the slice's die-area goal, the top's clock trunk, grid and bump plan, the scan ports' functional-mode exception with its netlist proof, flat timing across the levels on the final data of top route 5, and the project's own sign-off-stage checks with their bad inputs.
 
-Open (each in `tb/pending`): the slice's setup at sign-off (-32.6 ps at SS in the primary's route table, -3.2 ps on the `cmp_exact` output budget) and its VSS drop (0.535%), with no ECO stage run on it; the safety partition's hold at the compare inputs from the slices (-13.9 ps at FF on 12 endpoints), where the window now holds a buffer that the ECO stage's hold pass did not insert; the utilization check on both partitions' final databases (64.6% and 63.9%); the top's global route, whose convergence does not repeat from the same database (28 extra rounds in top global route 1, 73 in top route 7, whose setup repair ended at -415.4 ps on the feedthrough) and which lost 1.4 ns of setup after its first legalization in top global route 1, cause not found; and every row of top route 5 (setup -133.8 ps, hold -34.8 ps, router markers and shorts, slew, clock skew and slew, taps, drop, DRC, keep-out, flat budgets).
+Open (each in `tb/pending`): the slice's setup at sign-off (-6.6 ps at SS in the primary's route table) and its VSS drop (0.535%); the safety partition's hold at the compare inputs from the slices (-13.9 ps at FF on 12 endpoints in safety route 7), where the window at the 80% route-error inputs holds one plain buffer with no margin and the rows at those pins are full; the utilization check on both partitions' final databases (64.6% and 63.9%); and every row of top route 5 (setup -133.8 ps, hold -34.8 ps, router markers and shorts, slew, clock skew and slew, taps, drop, DRC, keep-out, flat budgets), which no later top run has yet replaced.
 
 Hand-off: `make handoff` builds the views that chip integration takes (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level, and the sensor's views) into `build/handoff`, and `doc/integration.rst` tells an integrator how to use them. The exit criteria's current figures are in `runs/handoff-1.rst`: the sensor's configuration interface closes against its Liberty at SS and FF (hold at FF 58.2 ps the least), its rail is at 0.301% and the feedthrough passes, while the sensor keep-out and the flat partition budgets fail (top route 5).
 
