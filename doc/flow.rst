@@ -1291,20 +1291,33 @@ The routed database is extracted with the platform's rules
 extraction runs in a session of its own, because ``extract_parasitics``
 drops the router's patches from the database it works on, and the stage
 must write that database again. Nets that repair changes fall back on
-placement estimates. Repair then runs in three bounded passes:
+placement estimates. Repair then runs in four bounded passes:
 ``repair_design`` for slew and capacitance with 5% margins, a setup repair
-with a 5 ps margin and at most 10 iterations, and a hold repair with a 5 ps
-margin and at most 5% more buffers, which may use the HB delay cells as in
-the earlier stages.
+with a 5 ps margin and at most 30 iterations, a hold repair with a 5 ps
+margin and at most 5% more buffers that may use the HB delay cells away from
+input ports, and a hold repair with plain buffers that keeps 10 ps of setup
+beside each one. The setup pass stopped at -5.7 ps after 10 iterations on
+slice route 5's routed database and reached +0.6 ps after 30 (slice ECO 1).
+The plain-buffer pass is there because repair skips an endpoint whose setup
+slack is below the delay of the cell it picked, and with the HB cells open
+it picks a long one. In safety route 7 the stage's single pass buffered none
+of the 21 compare and route-error inputs that needed it (run record *Safety
+routes 8 and 9*).
 
-Only new cells and cells that grew are legalized. Every other cell,
+Only new cells and cells that grew are legalized, within 10 um along the
+rows and 2 um across them where that succeeds and without a limit where it
+fails, as in the global route stage's last legalization. Every other cell,
 including a cell swapped to another threshold voltage of the same width, is
 set ``LOCKED`` around ``detailed_placement`` and gets its own status back
 after it. The wires of every net that gained or lost a pin, or that touches a new,
 moved or resized cell, are destroyed, and so are those of any net on which
 the routing stage left a marker (``route_drc.rpt``). An incremental global
 route gives those nets new guides, and detailed routing takes them up again,
-capped at 10 rounds. The router keeps the other nets as they are.
+capped at 10 rounds. The router keeps the other nets as they are. The
+incremental global route may end with congestion, which it reports: in
+safety route 8 a net taken up again for a router marker at an SRAM pin found
+no free guide beside the M5 obstruction there and stopped the stage with
+GRT-0116, while the detailed router resolves such a spot on its own.
 
 Before that route, the clock nets that are not routed again lose the
 non-default rule that the tree stage gave them. Read back from the database,
@@ -1344,10 +1357,10 @@ nets changed. That must be planned for on the slice and the top.
 leaves the ECO stage out, and ``ECO_sxb_slice=0`` does so for one level. The final stamp records
 the setting, so a build with another setting runs the ECO stage and the final stage again. It
 serves a first pass through GDS and sign-off where the ECO stage would not fit in the time at
-hand, and the record of such a run says so. The slice's and the top's final databases on record
-were built that way, so ``flow/flow.mk`` sets ``ECO_sxb_slice`` and ``ECO_sxb_top`` to 0 by
-default and a plain ``make`` rebuilds them as recorded; ``ECO_sxb_slice=1`` runs the slice's ECO
-stage. The safety partition's final database comes from its ECO stage.
+hand, and the record of such a run says so. The top's final database on record was built that
+way, so ``flow/flow.mk`` sets ``ECO_sxb_top`` to 0 by default and a plain ``make`` rebuilds it
+as recorded. The slice's and the safety partition's final databases come from their ECO stages.
+On the slice the stage's route took 18 minutes at eight threads (slice ECO 1).
 
 At the top, ``flow/sxb_top/names.tcl`` renames, before the final stage, each net that shares its
 name with an instance: the clock-tree hook's ``insert_buffer -buffer_name X -net_name X`` gives a
