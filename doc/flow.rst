@@ -480,10 +480,18 @@ Hold repair
 
 The clock tree, global route and ECO stages repair hold at SS and FF
 together. The first pass may use the HB delay cells, which cost far fewer
-cells than plain buffers on long hold misses. Repair leaves an endpoint
+cells than plain buffers on long hold misses, but paths that start at an
+input port are left out of it (``repair_hold_with_delay_cells`` in
+``flow/common.tcl`` sets them false for hold while it runs). Their window is
+set by the port's budget, and an HB4xp67 that an earlier pass had put on
+``cmp_syndrome[64]`` took 145.7 ps at SS and left setup at -42.3 ps on the
+routed safety partition (safety route 8). The tree stage leaves those paths
+to global route, whose plain buffers took the partition's setup at the end of
+that stage from -42.7 to -3.0 ps (safety route 9). Repair leaves an endpoint
 alone when its setup slack is smaller than the delay of the cell it chose,
 and with the HB cells open that is a long one. At global route a second pass
-with plain buffers therefore follows and takes the narrow windows. The safety partition's compare inputs from the slices keep
+with plain buffers therefore follows and takes the narrow windows and the
+input ports' paths. The safety partition's compare inputs from the slices keep
 187.5 ps of the period inside the partition, and the capturing registers sit
 about 40 ps after the mean arrival that the input delay counts from, so with
 the 5% derates on the clock little of that window is left. On the first
@@ -491,10 +499,11 @@ global-route database of safety route 4, the second pass took them from
 -21.8 to -4.1 ps at FF with 126 more buffers, and their setup slack fell to
 2.8 ps at SS. The same pass at the tree stage, on placement parasitics, left
 them 90.6 ps short of setup at the start of global route, so the tree stage
-has none. The ECO stage has none either. There, in the first ECO run of
-safety route 4, it added 46 buffers at those inputs, the legalizer moved them
-up to 29.6 um to find room in the full rows, and their new wires took setup
-from +7.2 to -84.8 ps at SS. Those inputs now come from the slice's second
+has none. In the first ECO run of safety route 4 a plain pass added 46
+buffers at those inputs, the legalizer moved them up to 29.6 um to find room
+in the full rows, and their new wires took setup from +7.2 to -84.8 ps at SS.
+The ECO stage's plain pass therefore keeps 10 ps of setup and legalizes
+within 10 by 2 um first. Those inputs now come from the slice's second
 register stage and keep 234.375 ps inside the partition (specification,
 Partition timing budgets), which leaves hold repair room for one or two
 plain buffers.
