@@ -480,10 +480,18 @@ Hold repair
 
 The clock tree, global route and ECO stages repair hold at SS and FF
 together. The first pass may use the HB delay cells, which cost far fewer
-cells than plain buffers on long hold misses. Repair leaves an endpoint
+cells than plain buffers on long hold misses, but paths that start at an
+input port are left out of it (``repair_hold_with_delay_cells`` in
+``flow/common.tcl`` sets them false for hold while it runs). Their window is
+set by the port's budget, and an HB4xp67 that an earlier pass had put on
+``cmp_syndrome[64]`` took 145.7 ps at SS and left setup at -42.3 ps on the
+routed safety partition (safety route 8). The tree stage leaves those paths
+to global route, whose plain buffers took the partition's setup at the end of
+that stage from -42.7 to -3.0 ps (safety route 9). Repair leaves an endpoint
 alone when its setup slack is smaller than the delay of the cell it chose,
 and with the HB cells open that is a long one. At global route a second pass
-with plain buffers therefore follows and takes the narrow windows. The safety partition's compare inputs from the slices keep
+with plain buffers therefore follows and takes the narrow windows and the
+input ports' paths. The safety partition's compare inputs from the slices keep
 187.5 ps of the period inside the partition, and the capturing registers sit
 about 40 ps after the mean arrival that the input delay counts from, so with
 the 5% derates on the clock little of that window is left. On the first
@@ -491,10 +499,11 @@ global-route database of safety route 4, the second pass took them from
 -21.8 to -4.1 ps at FF with 126 more buffers, and their setup slack fell to
 2.8 ps at SS. The same pass at the tree stage, on placement parasitics, left
 them 90.6 ps short of setup at the start of global route, so the tree stage
-has none. The ECO stage has none either. There, in the first ECO run of
-safety route 4, it added 46 buffers at those inputs, the legalizer moved them
-up to 29.6 um to find room in the full rows, and their new wires took setup
-from +7.2 to -84.8 ps at SS. Those inputs now come from the slice's second
+has none. In the first ECO run of safety route 4 a plain pass added 46
+buffers at those inputs, the legalizer moved them up to 29.6 um to find room
+in the full rows, and their new wires took setup from +7.2 to -84.8 ps at SS.
+The ECO stage's plain pass therefore keeps 10 ps of setup and legalizes
+within 10 by 2 um first. Those inputs now come from the slice's second
 register stage and keep 234.375 ps inside the partition (specification,
 Partition timing budgets), which leaves hold repair room for one or two
 plain buffers.
@@ -1094,6 +1103,15 @@ partition. The top's global-route hook (``flow/sxb_top/global_route.tcl``) adds 
 with no capacity, so that M7 stays open and no signal is routed on M8. Detailed routing stops at
 M7.
 
+With M8 in the range, the router still halves M7 over every macro, to leave room for vias up
+from a layer whose neighbour below is obstructed. Over a partition no net on M7 can change
+layer, so the reserve only takes away tracks: 4 of the 8 that an M7 gcell holds. The feedthrough
+bus needs 4.5 tracks a gcell in its 37 um band, which the router could then never fit, and top
+route 7 negotiated for 73 rounds before it converged on long detours. The hook sets M7's
+adjustment to -1.0, which doubles the layer back over the macros. Outside them it counts twice
+the tracks. The routes stay at or below 8 nets a gcell there, except in a few gcells of the
+sensor's halo west of its pins (top global route 2).
+
 The same hook gives M4 and M5 their full capacity, since at the top they reach no cell pin and
 the common 10% reserve for pin access only narrows the channels, and it raises the global
 router's negotiation rounds from the stage's 30 to 100 for the top alone (the router's own
@@ -1282,20 +1300,33 @@ The routed database is extracted with the platform's rules
 extraction runs in a session of its own, because ``extract_parasitics``
 drops the router's patches from the database it works on, and the stage
 must write that database again. Nets that repair changes fall back on
-placement estimates. Repair then runs in three bounded passes:
+placement estimates. Repair then runs in four bounded passes:
 ``repair_design`` for slew and capacitance with 5% margins, a setup repair
-with a 5 ps margin and at most 10 iterations, and a hold repair with a 5 ps
-margin and at most 5% more buffers, which may use the HB delay cells as in
-the earlier stages.
+with a 5 ps margin and at most 30 iterations, a hold repair with a 5 ps
+margin and at most 5% more buffers that may use the HB delay cells away from
+input ports, and a hold repair with plain buffers that keeps 10 ps of setup
+beside each one. The setup pass stopped at -5.7 ps after 10 iterations on
+slice route 5's routed database and reached +0.6 ps after 30 (slice ECO 1).
+The plain-buffer pass is there because repair skips an endpoint whose setup
+slack is below the delay of the cell it picked, and with the HB cells open
+it picks a long one. In safety route 7 the stage's single pass buffered none
+of the 21 compare and route-error inputs that needed it (run record *Safety
+routes 8 and 9*).
 
-Only new cells and cells that grew are legalized. Every other cell,
+Only new cells and cells that grew are legalized, within 10 um along the
+rows and 2 um across them where that succeeds and without a limit where it
+fails, as in the global route stage's last legalization. Every other cell,
 including a cell swapped to another threshold voltage of the same width, is
 set ``LOCKED`` around ``detailed_placement`` and gets its own status back
 after it. The wires of every net that gained or lost a pin, or that touches a new,
 moved or resized cell, are destroyed, and so are those of any net on which
 the routing stage left a marker (``route_drc.rpt``). An incremental global
 route gives those nets new guides, and detailed routing takes them up again,
-capped at 10 rounds. The router keeps the other nets as they are.
+capped at 10 rounds. The router keeps the other nets as they are. The
+incremental global route may end with congestion, which it reports: in
+safety route 8 a net taken up again for a router marker at an SRAM pin found
+no free guide beside the M5 obstruction there and stopped the stage with
+GRT-0116, while the detailed router resolves such a spot on its own.
 
 Before that route, the clock nets that are not routed again lose the
 non-default rule that the tree stage gave them. Read back from the database,
@@ -1335,10 +1366,10 @@ nets changed. That must be planned for on the slice and the top.
 leaves the ECO stage out, and ``ECO_sxb_slice=0`` does so for one level. The final stamp records
 the setting, so a build with another setting runs the ECO stage and the final stage again. It
 serves a first pass through GDS and sign-off where the ECO stage would not fit in the time at
-hand, and the record of such a run says so. The slice's and the top's final databases on record
-were built that way, so ``flow/flow.mk`` sets ``ECO_sxb_slice`` and ``ECO_sxb_top`` to 0 by
-default and a plain ``make`` rebuilds them as recorded; ``ECO_sxb_slice=1`` runs the slice's ECO
-stage. The safety partition's final database comes from its ECO stage.
+hand, and the record of such a run says so. The top's final database on record was built that
+way, so ``flow/flow.mk`` sets ``ECO_sxb_top`` to 0 by default and a plain ``make`` rebuilds it
+as recorded. The slice's and the safety partition's final databases come from their ECO stages.
+On the slice the stage's route took 18 minutes at eight threads (slice ECO 1).
 
 At the top, ``flow/sxb_top/names.tcl`` renames, before the final stage, each net that shares its
 name with an instance: the clock-tree hook's ``insert_buffer -buffer_name X -net_name X`` gives a
