@@ -429,6 +429,18 @@ registers a leaf, and the two branch levels left crossed the SRAMs on long
 nets. Each SRAM's clock pin gets a ``BUFx16f`` of its own beside it, fed
 from the net above the nearest leaf.
 
+The slice's tree stage, in ``flow/sxb_slice/cts.tcl``, does two more things
+once the tree is built. Every scan chain is stitched again so that it visits
+its flops leaf by leaf, keeping its first and last flop. Stitched by
+placement alone, a chain went from one clock gate's leaf to another's at
+almost every hop, and each such hop needed a hold buffer at FF (the tree
+stage's hold buffers fell from 5,116 to 867 in slice placement 5). Then the
+``ring_clk`` registers that lie more than 20 um from their leaf buffer, the
+ring's output registers beside their pins on the south edge, move to leaves
+of their own under a new branch buffer on the root net. Without that the
+builder hung them on leaves up to 86 um away, and their clock slew reached
+114.9 ps at SS.
+
 The global router lays the clock nets above the leaves on M4 to M6 and the
 leaf nets mostly on M2 and M3. The tree stage estimates the former with the
 fitted RC of M4 to M6 (see Parasitic estimates), and the timer treats the
