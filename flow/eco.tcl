@@ -70,9 +70,12 @@ foreach net [$block getNets] {
 # setup beside each buffer for legalization, which may move it away from the full rows at those
 # inputs (safety route 4 lost 92 ps of setup that way). A margin of 30 ps left route_error_q
 # unrepaired in safety route 8, where its window between hold at FF and setup at SS was 18 ps.
+# The setup pass keeps every buffer: in safety route 9 it took one out of a compare input's path,
+# which undoes a hold fix there, and the incremental global route then stopped with GRT-0703 on
+# the merged net.
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100 -max_iterations 30
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -repair_tns 100 -max_iterations 30
 repair_hold_with_delay_cells -hold_margin 5 -max_buffer_percent 5
 repair_timing -hold -setup_margin 10 -hold_margin 5 -max_buffer_percent 5
 if {[llength [$block getGroups]]} {
