@@ -93,8 +93,6 @@ foreach inst [$block getInsts] {
     dict set resized $name $inst
   }
 }
-set removed [expr {[dict size $cells_before] + [dict size $new_cells] - [llength [$block getInsts]]}]
-
 # Legalization moves only new cells and cells that grew, within 10 um along the rows and 2 um
 # across them where it can, as in the global route stage's last legalization. Every other cell is
 # locked for it and gets its own status back afterwards. A threshold voltage swap keeps its width
@@ -112,17 +110,44 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+# A hold buffer that the second legalization moves more than 10 um is taken out again, and its
+# endpoint keeps its hold miss. In safety route 9 such moves at the full rows of the compare
+# inputs' pins took setup from +5.4 ps to -157.6 ps after the stage's route, far worse than the
+# hold misses they were to mend (-8.4 ps at FF).
+set placed_at [dict create]
+dict for {name inst} $new_cells {
+  dict set placed_at $name [$inst getLocation]
+}
+set withdrawn {}
 if {[dict size $new_cells] || [dict size $resized]} {
   if {[catch {detailed_placement -max_displacement {10 2}} message]} {
     puts "legalization within 10 x 2 um failed ($message), legalized without that limit"
     detailed_placement -max_displacement {2000 400}
+    set limit [expr {10 * [$block getDbUnitsPerMicron]}]
+    dict for {name inst} $new_cells {
+      if {![string match "hold*" $name]} continue
+      lassign [dict get $placed_at $name] x0 y0
+      lassign [$inst getLocation] x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) > $limit} { lappend withdrawn $name }
+    }
   }
 }
+if {[llength $withdrawn]} {
+  remove_buffers {*}$withdrawn
+  if {[catch {detailed_placement -max_displacement {10 2}}]} {
+    detailed_placement -max_displacement {2000 400}
+  }
+  foreach name $withdrawn {
+    dict unset new_cells $name
+  }
+}
+puts "hold buffers taken out after moving over 10 um: [llength $withdrawn]"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 global_connect
+set removed [expr {[dict size $cells_before] + [dict size $new_cells] - [llength [$block getInsts]]}]
 
 # Nets to route again: new nets, nets whose pins changed, nets on a cell that moved or changed
 # master, and nets with a marker left by detailed routing. Their wires are destroyed, so that the
