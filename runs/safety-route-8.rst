@@ -129,9 +129,30 @@ The detailed route sat at 243 to 245 markers for three rounds before it fell
 to 4, all of them M3 spacing and shorts to the rails at the compare inputs'
 pins on the west edge (x 19.8 to 22.6 um, y 31.3 to 33.8 um). Its ECO stage
 stopped in the setup pass with GRT-0703 (no segment connects to the pin
-position), after design repair had buffered ``u_log.ce0``, an INVx1 whose
-routed net to two SRAMs' chip enables reached 429 ps of slew. The cause of
-that error was not traced, and route 9 has no final database.
+position). The setup pass had just taken a buffer out of a compare input's
+path, two iterations in::
+
+   2* |       1 |       0 |        0 | ... |    3.158 | ... | syndrome_q\[74\]$_DFF_P_/D
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The ECO stage's setup pass now keeps every buffer (``-skip_buffer_removal``),
+as the global route stage's second setup pass does, since taking a buffer
+out of such a path undoes a hold fix. Route 9's ECO stage then ran to the
+end. Its plain-buffer pass added 11 hold buffers at the compare inputs, 12
+cells found no site within 10 by 2 um, the unlimited legalization moved them
+up to 28.3 um, and after the stage's route setup was -157.6 ps at SS, with
+hold at -8.7 ps at FF. Buffers moved that far now come out again: the stage
+takes out every hold buffer that the unlimited legalization moved more than
+10 um, and its endpoint keeps its miss. On a copy of route 9's routed
+database all 11 came out, and after the stage's route (1,040 s, one marker
+left) setup was +5.6 ps at SS and hold -5.0 ps at SS and -8.5 ps at FF
+(TNS -0.07 ns)::
+
+   hold buffers taken out after moving over 10 um: 11
+   eco changes: 1 new cells, 3 resized, 0 removed, 0 moved by legalization, 12 nets to route (5 for router markers)
+
+Route 9's final database in its build folder is the one with the far moves,
+and it was not signed off.
 
 Safety place trial: free sites beside the capture registers
 -----------------------------------------------------------
@@ -148,10 +169,11 @@ What is open
 ------------
 
 The compare inputs' hold at FF stays open on its pending row with safety
-route 7's signed-off figure. The window at the 70% and 80% inputs holds one
+route 7's signed-off figure. The ECO stage no longer turns those misses into
+setup misses, but it does not mend them either. The window at the 70% and 80% inputs holds one
 plain buffer with no margin, and the west edge has no free rows for it. Two
 causes remain to be worked on: the capture registers' leaves, which arrive
 30 ps after the input delay's reference at FF, and the crowding of the west
 channel at the compare inputs' pins, which also slowed both detailed routes.
-Route 9's ECO crash is not explained. The route 8 database in the build
+The route 8 database in the build
 folder was not signed off, and its views are not used by any top run.
