@@ -1325,9 +1325,19 @@ it picks a long one. In safety route 7 the stage's single pass buffered none
 of the 21 compare and route-error inputs that needed it (run record *Safety
 routes 8 and 9*).
 
+The setup pass keeps every buffer (``-skip_buffer_removal``). On safety
+route 9's routed database it took one out of a compare input's path, which
+undoes a hold fix there, and the incremental global route then stopped with
+GRT-0703.
+
 Only new cells and cells that grew are legalized, within 10 um along the
 rows and 2 um across them where that succeeds and without a limit where it
-fails, as in the global route stage's last legalization. Every other cell,
+fails, as in the global route stage's last legalization. A hold buffer that
+the unlimited legalization moves more than 10 um is then taken out again,
+and its endpoint keeps its hold miss. On safety route 9's routed database
+the plain pass's 11 buffers at the compare inputs moved up to 28.3 um and
+took setup to -157.6 ps after the stage's route. With all 11 taken out,
+setup ended at +5.6 ps and hold at -8.5 ps at FF, as before the stage. Every other cell,
 including a cell swapped to another threshold voltage of the same width, is
 set ``LOCKED`` around ``detailed_placement`` and gets its own status back
 after it. The wires of every net that gained or lost a pin, or that touches a new,
