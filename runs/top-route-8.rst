@@ -109,6 +109,38 @@ pin, against the aim of 500 ps.
 .. image:: img/sxb_top_route8_final.png
    :width: 70%
 
+The full run ended ``SIGNOFF FAIL sxb_top (not signed off): 21 passed;
+failed: slack; open: routing, ir, drc, lvs, clocks, electrical, levels``. The
+slack check failed only because the pending list still held top route 5's
+slack row. With the row removed, ``signoff run --only slack`` on the same
+build passed (see below). DRC found 1,546 M4.W.3 markers on the 186 windows
+that sign-off draws, the SRAM-grid via pads of the pending row, and none of
+top route 5's M9.W.5, V8.AUX.1 and M4.S.2. The levels check finds no run of
+the partitions' own that judged the GDS the top merged, since this build
+used copies of their files. Power in the sustained workload is 16.75 mW.
+
+The project's own checks on the full run's final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result (top route 8)
+   * - keep-out
+     - FAIL: 23 of 22,060 signal nets on M1 to M6 over the sensor and its
+       halo, the nets of the markers at its pins; no cell in the halo
+   * - feedthrough
+     - PASS: all 288 bits through exactly two flops, in order, not inverted
+   * - sensor interface, SS and FF
+     - PASS: configuration hold at FF 42.4 ps beyond the 80 ps margin, the
+       least of the figures
+   * - sensor supply
+     - PASS: VDDS drop 0.661 mV and VSS rise 1.395 mV, 0.294% against 1%
+
+Flat timing was not run, because it reads the partitions' own full runs,
+which this build's folder does not have.
+
 Not checked
 -----------
 

@@ -2,9 +2,9 @@
 
 Coupeville-SXB is the request crossbar of an ASIL-D safety fabric, built in ASAP7 for a 0.9375 ns fabric clock (1.0667 GHz). Four initiators on the west edge reach four targets on the east edge over credit-based valid/credit links. Each 256-bit beat (with 32 ECC bits carried unchecked and a 16-bit header) is switched in four 64-bit lanes by four identical slice partitions. Every slice runs a primary and a shadow copy of its switch in delayed lockstep and compares them every cycle. A safety partition with seven SRAMs collects faults, proves the comparators with tagged test beats and logs mismatches. The top also carries the NPU's 288-bit read-return bus through two flop stages and a voltage and temperature sensor macro, and a 200 MHz register ring configures everything.
 
-![Routed die of top route 5, drawn from its merged GDS by flow/die_image.py: the four slice partitions and the safety partition outlined in blue, its seven SRAMs in red, the sensor in orange in the middle band, signal wiring M2 to M6 in grey and M7 in green](runs/img/sxb_top_route5_die.png)
+![Routed die of top route 8, drawn from its merged GDS by flow/die_image.py: the four slice partitions and the safety partition outlined in blue, its seven SRAMs in red, the sensor in orange in the middle band, signal wiring M2 to M6 in grey and M7 in green](runs/img/sxb_top_route8_die.png)
 
-The picture was drawn by `flow/die_image.py` from the final GDS of top route 5, which carries slice route 3 and safety route 3. The design is **not signed off**. Every level has been routed to GDS and has had a full `signoff run`, the partitions again on the current flow (slice route 4, safety route 5), and the misses are listed under Status below and in `tb/pending`.
+The picture was drawn by `flow/die_image.py` from the final GDS of top route 8, which carries slice route 5 and safety route 7. The design is **not signed off**. Every level has been routed to GDS and has had a full `signoff run` on the current flow (slice ECO 1, safety route 7, top route 8), and the misses are listed under Status below and in `tb/pending`.
 
 ## Targets and results
 
@@ -21,8 +21,8 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 | Safety partition, other sign-off checks | SIGNOFF PASS | SIGNOFF FAIL in its recorded full run: the die area (5,780.7 um², locked 5,774, since the floorplan had sized the width from the grown cell area) and the crossings check (a scan chain ended on a `command_pattern` register) fail, both fixed in the flow for safety route 8; no router marker, drop 0.38% VDD and 0.33% VSS (1.18% and 0.93% in safety route 5), DRC, LVS, equivalence, gate-level simulation, clocks, power and mutants pass | safety route 7, full `signoff run` | 966ae54 |
 | Fabric clock, top placement and clock tree (partitions as abstracts) | WNS at least -47 ps at placement | +40.0 ps at placement, -42.0 ps after the clock tree (slice 0's reset copy to the egress valids), hold met at SS and FF (+20.9, +7.7 ps); the scan ports' setup is a proven false path in the functional mode (they missed by 195.5 ps before, top route 3) | top route 5 (release build, routed views) | 0072979 |
 | Fabric clock, top at global route (routed partitions' views) | met at sign-off | setup +20.0 ps at SS after repair (-9.4 ps before it); hold +13.5 ps at SS and +10.0 ps at FF; the route converges in 13 extra rounds and repeats from a fresh session (top route 5: -154.7 ps, hold -24.2 ps at FF) | top global route 2, on the views of slice route 5 and safety route 7 | f220a81 |
-| Fabric clock, top at sign-off (routed, extracted, no ECO stage) | setup and hold met | setup -133.8 ps at SS (65 endpoints, 3.38 ns in all; safety test beats to the feeds of slices 1 and 0), output budget of `fault_status[1]` -41.2 ps; hold -34.8 ps at FF (1,049 endpoints), -24.1 ps at TT, -1.3 ps at SS (initiator inputs into the west column's lane registers) | top route 5, full `signoff run` | 0072979 |
-| Top, other sign-off checks | SIGNOFF PASS | SIGNOFF FAIL, 19 checks pass: 1,610 DRC markers (1,552 M4.W.3), 118 router markers (most at the safety partition's north-east corner), 12 shorts in LVS, 567 slew pins at SS (worst the slices' `test_mode` pins, 2.146 ns), 6 sensor pins over their capacitance limit, port-register clock skew 58.5 ps (limit 46.9) and 27 clock pins over 60 ps at TT, 17 cells over 30 um from a tap, drop VDD 1.86% and VSS 2.33% (limit 1.5%), crossings unlisted in that run (listed since, and passing alone); bench, coverage, mutants, equivalence with the RTL and the synthesized netlist, gate-level simulation, power, macros, grid, SDC and exceptions pass | top route 5, full `signoff run` | 0072979 |
+| Fabric clock, top at sign-off (routed, extracted, no ECO stage, partitions as their views) | setup and hold met | met at every corner and mode: setup +2.1 ps at SS (`ini1_hdr[13]` to the feed of slice 0), hold +6.5 ps at FF, +20.9 ps at TT, +6.8 ps at SS (top route 5: -133.8 ps and -34.8 ps) | top route 8, full `signoff run` and `--only slack` after its pending row went | see runs/top-route-8.rst |
+| Top, other sign-off checks | SIGNOFF PASS | open: 158 router markers (150 at the sensor's pins) with 5 shorts in LVS, 1,546 DRC markers (M4.W.3, the SRAM-grid via pads), 14 slew pins at SS (worst 0.431 ns), 18 clock pins over 60 ps at TT (68.7 ps), drop VDD 2.11% and VSS 2.58% (limit 1.5%), and the levels check; structure, equivalence, placement and taps, crossings, grid, parasitics, bench, coverage, mutants, gate-level simulation, power, macros, clocks' skew, SDC and exceptions pass | top route 8, full `signoff run` | see runs/top-route-8.rst |
 | Flat timing across the levels | setup and hold met, partition budgets held | setup -133.8 ps at SS, hold -1.5 ps at SS and -34.8 ps at FF in both modes, as the top alone; 38 of 80 written partition budgets miss | `make flat-timing` on the full runs of top route 5, slice route 3, safety route 3 | 0072979 |
 | Global route overflow | none | safety 0 (6 extra rounds at 58% placement density; 447 at 65%), slice 0, top 0 after 13 extra rounds with M7 counted at its own tracks over the partitions (73 in top route 7) | safety route 7, slice route 5, top global route 2 | 966ae54, ab44a9a, f220a81 |
 | Sustained throughput per target | at least 0.99 beats per cycle | 1.000 | bench `+test=workload` | 0072979 |
@@ -34,8 +34,8 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 | Top's own size (planned) | about 8,300 cells (first estimate 10,000) | 8,347 cells | synthesis | not recorded |
 | Utilization | slices 52%, safety 54% | slice 52.9% on its frozen outline, 55% placed, 64.6% final; safety 63.9% final; the final figures fail the check (accepted up to 60% and 62%) | `make utilization-check CHECK_TOP=` (slice route 5, safety route 7) | ab44a9a, 966ae54 |
 | SLVT share | at most 25% of cells | at most 11.3% at any level synthesized; final cells: top 2.7% (top route 5), slice 20.3% (slice route 5), safety partition 4.8% (safety route 7) | `make slvt-check-dry`, `make slvt-check` | 0072979, ab44a9a, 966ae54 |
-| Static drop in the top | 1.5% per rail, sensor 1% (VDDS drop plus VSS rise) | VDD 1.86%, VSS 2.33% (open, worst at clock buffers in the east column); sensor 0.301% (VDDS 0.65 mV plus VSS 1.46 mV) | top route 5, full `signoff run` (TT, the sustained workload) and `make sensor-supply-check` | 0072979 |
-| Sensor keep-out | no cell in the halo, no signal below M7 over the sensor | no cell; 13 signal nets on M1 to M6 over the sensor and its halo (open) | `make keepout-check` (top route 5) | 0072979 |
+| Static drop in the top | 1.5% per rail, sensor 1% (VDDS drop plus VSS rise) | VDD 2.11%, VSS 2.58% (open, worst in the east column; 1.86% and 2.33% in top route 5); sensor 0.294% (VDDS 0.661 mV plus VSS 1.395 mV) | top route 8, full `signoff run` and the project's check on its final database | see runs/top-route-8.rst |
+| Sensor keep-out | no cell in the halo, no signal below M7 over the sensor | no cell in the halo; 23 signal nets on M1 to M6 over the sensor and its halo, at its pins (open; 13 in top route 5) | `make keepout-check` (top route 8) | see runs/top-route-8.rst |
 | Reset | no control output unknown after reset | none unknown in the four-state simulation of the final netlists | `make reset-x-check` (top route 5, slice route 3, safety route 3) | 0072979 |
 | Static drop in the safety partition | 0.5% per rail | 0.38% VDD, 0.33% VSS with M5 straps at 2.7 um (1.18%/0.93% in safety route 5) | safety route 7, full `signoff run` | 966ae54 |
 | Scan | chains of at most about 1,000 flops, one clock each | slice 11 x 953 to 987 and 86, safety 3 x 475 to 478 and 478, top 5 x 744 and 180; every chain shifts in simulation on the final netlists: the slice's and the safety partition's alone (slice route 3, safety route 3), and all 58 chains of the top with the partitions in it (top route 5) | `make scan-check-<level>` (`SCAN_STAGE=final`) | 33c02be, 1aa9e08, 0072979 |
@@ -45,17 +45,17 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 
 The three size figures are far from the estimates. The slice holds two full copies of its route table and input buffers in flops, and the flow maps for delay. The safety partition's logic is small beside its SRAMs. Nothing was added or left out to move a count, and `SHADOW_DELAY` was set to 1, the value nearest the slice's estimate.
 
-The top's power in the sustained workload is 17.2 mW (top route 5), the safety partition's 33.7 mW (safety route 7) and the slice's 23.8 mW (slice route 5), each from its own full run. The top's DRC found 1,610 markers on the 186 windows that sign-off draws (1,552 of them M4.W.3, vertical M4 at an even multiple of the minimum width), and is open. Detailed routing is the long stage on this machine. The slice's takes 92.7 minutes at eight threads with no marker left (slice route 5, beside other runs; 83.6 minutes alone in slice route 4, 4.1 hours in slice route 3), and the safety partition's 47 minutes at four (safety route 7). The top's took 3.95 hours at twelve threads (top route 5) and has not been repeated on the new partitions.
+The top's power in the sustained workload is 16.75 mW (top route 8), the safety partition's 33.7 mW (safety route 7) and the slice's 23.8 mW (slice route 5), each from its own full run. The top's DRC found 1,546 markers on the 186 windows that sign-off draws, all M4.W.3 (vertical M4 at an even multiple of the minimum width, at the SRAM-grid via pads), and is open (top route 8). Detailed routing is the long stage on this machine. The slice's takes 92.7 minutes at eight threads with no marker left (slice route 5, beside other runs; 83.6 minutes alone in slice route 4, 4.1 hours in slice route 3), and the safety partition's 47 minutes at four (safety route 7). The top's took 45.7 minutes at twelve threads on the global route of top global route 2 (top route 8; 3.95 hours in top route 5). The slice's ECO stage routes again in 18 minutes at eight threads (slice ECO 1).
 
 ![Routed slice partition (slice route 5, final database): primary copy in the north fence, shadow in the south fence, delay lines and comparator in the band between](runs/img/sxb_slice_route5_final.png)
 
 ## Status
 
-This checkout holds the specification, the RTL at full size (frozen, with one change since: the compare results' second register stage, run record *Slice compare 3*), the testbenches and reference model, the protocol models, the constraints, and the flow from synthesis through clock trees, routing, an ECO stage, the final database and GDS, with scan chains stitched at every level. The slice's latest full run, slice ECO 1 (slice route 5 through the ECO stage), ends SIGNOFF OPEN with setup at -6.6 ps and its VSS drop on their pending rows. The safety partition's latest full run, safety route 7, ends SIGNOFF FAIL on its die area and one scan-chain end at a synchronizer stage, both fixed in the flow since. Safety routes 8 and 9 were not signed off (run record *Safety routes 8 and 9*). The top's latest routed run is still top route 5, built on slice route 3 and safety route 3, whose full run ended SIGNOFF FAIL; its rows in `tb/pending` describe that run. Top global route 2 made the top's global route converge in 13 rounds and end with setup and hold met on the views of slice route 5 and safety route 7. Nothing is signed off.
+This checkout holds the specification, the RTL at full size (frozen, with one change since: the compare results' second register stage, run record *Slice compare 3*), the testbenches and reference model, the protocol models, the constraints, and the flow from synthesis through clock trees, routing, an ECO stage, the final database and GDS, with scan chains stitched at every level. The slice's latest full run, slice ECO 1 (slice route 5 through the ECO stage), ends SIGNOFF OPEN with setup at -6.6 ps and its VSS drop on their pending rows. The safety partition's latest full run, safety route 7, ends SIGNOFF FAIL on its die area and one scan-chain end at a synchronizer stage, both fixed in the flow since. Safety routes 8 and 9 were not signed off (run record *Safety routes 8 and 9*). The top was routed again as top route 8, on the global route of top global route 2 (converging in 13 rounds) and the views of slice route 5 and safety route 7. Its full run ends SIGNOFF FAIL with setup and hold met at every corner, and with its routing at the sensor's pins, drop, DRC, slew, clock slew and levels open; the failed slack check only held a stale pending row and passes alone. Nothing is signed off.
 
 Closed: the specification and interface document, the review table (with a fresh review of the changed partition trees), the link and pipeline models, the RTL of every unit at full size and its freeze, the compare results' second register stage with its budgets (a mismatch reaches `fault_*` in 6 cycles at D = 1, inside the requirement's 7), the top-level testbench and the benches of the safety partition and the slice alone, the reference model, constraints by level and mode, the flow through placement at every level with scan chains stitched and simulated, the clock-tree, routing, ECO, final and GDS stages, the partitions' detailed routes with no marker, both partitions' register spread within 40 ps (slice 35.8 ps, safety 38.5 ps on extracted wires), the slice's slew limits, the safety partition's routing and static drop (0.38%/0.33%), the partitions' clock pins, DRC, LVS, equivalence, gate-level simulation, the slice's die-area goal, the top's clock trunk, grid and bump plan, the scan ports' functional-mode exception with its netlist proof, flat timing across the levels on the final data of top route 5, and the project's own sign-off-stage checks with their bad inputs.
 
-Open (each in `tb/pending`): the slice's setup at sign-off (-6.6 ps at SS in the primary's route table) and its VSS drop (0.535%); the safety partition's hold at the compare inputs from the slices (-13.9 ps at FF on 12 endpoints in safety route 7), where the window at the 80% route-error inputs holds one plain buffer with no margin and the rows at those pins are full; the utilization check on both partitions' final databases (64.6% and 63.9%); and every row of top route 5 (setup -133.8 ps, hold -34.8 ps, router markers and shorts, slew, clock skew and slew, taps, drop, DRC, keep-out, flat budgets), which no later top run has yet replaced.
+Open (each in `tb/pending`): the slice's setup at sign-off (-6.6 ps at SS in the primary's route table) and its VSS drop (0.535%, with a grid fix built only to global route in slice placement 5); the safety partition's hold at the compare inputs from the slices (-13.9 ps at FF on 12 endpoints in safety route 7), where the window at the 80% route-error inputs holds one plain buffer with no margin and the rows at those pins are full; the utilization check on both partitions' final databases (64.6% and 63.9%; 62% at global route in slice placement 5); and at the top (top route 8): 158 router markers and 5 LVS shorts, 150 of them at the sensor's pins, whose lanes through the halo give no room for the nets' wire and vias, with 23 nets over the sensor and halo in the keep-out check; the drop (2.11% and 2.58% against 1.5%); 1,546 M4.W.3 markers at the SRAM-grid via pads; 14 slew pins and 18 clock pins over their limits; the levels check; and flat timing, last run on top route 5.
 
 Hand-off: `make handoff` builds the views that chip integration takes (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level, and the sensor's views) into `build/handoff`, and `doc/integration.rst` tells an integrator how to use them. The exit criteria's current figures are in `runs/handoff-1.rst`: the sensor's configuration interface closes against its Liberty at SS and FF (hold at FF 58.2 ps the least), its rail is at 0.301% and the feedthrough passes, while the sensor keep-out and the flat partition budgets fail (top route 5).
 
