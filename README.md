@@ -21,8 +21,8 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 | Safety partition, other sign-off checks | SIGNOFF PASS | SIGNOFF FAIL in its recorded full run: the die area (5,780.7 um², locked 5,774, since the floorplan had sized the width from the grown cell area) and the crossings check (a scan chain ended on a `command_pattern` register) fail, both fixed in the flow for safety route 8; no router marker, drop 0.38% VDD and 0.33% VSS (1.18% and 0.93% in safety route 5), DRC, LVS, equivalence, gate-level simulation, clocks, power and mutants pass | safety route 7, full `signoff run` | 966ae54 |
 | Fabric clock, top placement and clock tree (partitions as abstracts) | WNS at least -47 ps at placement | +40.0 ps at placement, -42.0 ps after the clock tree (slice 0's reset copy to the egress valids), hold met at SS and FF (+20.9, +7.7 ps); the scan ports' setup is a proven false path in the functional mode (they missed by 195.5 ps before, top route 3) | top route 5 (release build, routed views) | 0072979 |
 | Fabric clock, top at global route (routed partitions' views) | met at sign-off | setup +20.0 ps at SS after repair (-9.4 ps before it); hold +13.5 ps at SS and +10.0 ps at FF; the route converges in 13 extra rounds and repeats from a fresh session (top route 5: -154.7 ps, hold -24.2 ps at FF) | top global route 2, on the views of slice route 5 and safety route 7 | f220a81 |
-| Fabric clock, top at sign-off (routed, extracted, no ECO stage, partitions as their views) | setup and hold met | met at every corner and mode: setup +2.1 ps at SS (`ini1_hdr[13]` to the feed of slice 0), hold +6.5 ps at FF, +20.9 ps at TT, +6.8 ps at SS (top route 5: -133.8 ps and -34.8 ps) | top route 8, full `signoff run` and `--only slack` after its pending row went | see runs/top-route-8.rst |
-| Top, other sign-off checks | SIGNOFF PASS | open: 158 router markers (150 at the sensor's pins) with 5 shorts in LVS, 1,546 DRC markers (M4.W.3, the SRAM-grid via pads), 14 slew pins at SS (worst 0.431 ns), 18 clock pins over 60 ps at TT (68.7 ps), drop VDD 2.11% and VSS 2.58% (limit 1.5%), and the levels check; structure, equivalence, placement and taps, crossings, grid, parasitics, bench, coverage, mutants, gate-level simulation, power, macros, clocks' skew, SDC and exceptions pass | top route 8, full `signoff run` | see runs/top-route-8.rst |
+| Fabric clock, top at sign-off (routed, extracted, no ECO stage, partitions as their views) | setup and hold met | met at every corner and mode: setup +2.1 ps at SS (`ini1_hdr[13]` to the feed of slice 0), hold +6.5 ps at FF, +20.9 ps at TT, +6.8 ps at SS (top route 5: -133.8 ps and -34.8 ps) | top route 8, full `signoff run` and `--only slack` after its pending row went | 3f30b05 |
+| Top, other sign-off checks | SIGNOFF PASS | open: 158 router markers (150 at the sensor's pins) with 5 shorts in LVS, 1,546 DRC markers (M4.W.3, the SRAM-grid via pads), 14 slew pins at SS (worst 0.431 ns), 18 clock pins over 60 ps at TT (68.7 ps), drop VDD 2.11% and VSS 2.58% (limit 1.5%), and the levels check; structure, equivalence, placement and taps, crossings, grid, parasitics, bench, coverage, mutants, gate-level simulation, power, macros, clocks' skew, SDC and exceptions pass | top route 8, full `signoff run` | 3f30b05 |
 | Flat timing across the levels | setup and hold met, partition budgets held | setup -133.8 ps at SS, hold -1.5 ps at SS and -34.8 ps at FF in both modes, as the top alone; 38 of 80 written partition budgets miss | `make flat-timing` on the full runs of top route 5, slice route 3, safety route 3 | 0072979 |
 | Global route overflow | none | safety 0 (6 extra rounds at 58% placement density; 447 at 65%), slice 0, top 0 after 13 extra rounds with M7 counted at its own tracks over the partitions (73 in top route 7) | safety route 7, slice route 5, top global route 2 | 966ae54, ab44a9a, f220a81 |
 | Sustained throughput per target | at least 0.99 beats per cycle | 1.000 | bench `+test=workload` | 0072979 |
@@ -34,8 +34,8 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 | Top's own size (planned) | about 8,300 cells (first estimate 10,000) | 8,347 cells | synthesis | not recorded |
 | Utilization | slices 52%, safety 54% | slice 52.9% on its frozen outline, 55% placed, 64.6% final; safety 63.9% final; the final figures fail the check (accepted up to 60% and 62%) | `make utilization-check CHECK_TOP=` (slice route 5, safety route 7) | ab44a9a, 966ae54 |
 | SLVT share | at most 25% of cells | at most 11.3% at any level synthesized; final cells: top 2.7% (top route 5), slice 20.3% (slice route 5), safety partition 4.8% (safety route 7) | `make slvt-check-dry`, `make slvt-check` | 0072979, ab44a9a, 966ae54 |
-| Static drop in the top | 1.5% per rail, sensor 1% (VDDS drop plus VSS rise) | VDD 2.11%, VSS 2.58% (open, worst in the east column; 1.86% and 2.33% in top route 5); sensor 0.294% (VDDS 0.661 mV plus VSS 1.395 mV) | top route 8, full `signoff run` and the project's check on its final database | see runs/top-route-8.rst |
-| Sensor keep-out | no cell in the halo, no signal below M7 over the sensor | no cell in the halo; 23 signal nets on M1 to M6 over the sensor and its halo, at its pins (open; 13 in top route 5) | `make keepout-check` (top route 8) | see runs/top-route-8.rst |
+| Static drop in the top | 1.5% per rail, sensor 1% (VDDS drop plus VSS rise) | VDD 2.11%, VSS 2.58% (open, worst in the east column; 1.86% and 2.33% in top route 5); sensor 0.294% (VDDS 0.661 mV plus VSS 1.395 mV) | top route 8, full `signoff run` and the project's check on its final database | 3f30b05 |
+| Sensor keep-out | no cell in the halo, no signal below M7 over the sensor | no cell in the halo; 23 signal nets on M1 to M6 over the sensor and its halo, at its pins (open; 13 in top route 5) | `make keepout-check` (top route 8) | 3f30b05 |
 | Reset | no control output unknown after reset | none unknown in the four-state simulation of the final netlists | `make reset-x-check` (top route 5, slice route 3, safety route 3) | 0072979 |
 | Static drop in the safety partition | 0.5% per rail | 0.38% VDD, 0.33% VSS with M5 straps at 2.7 um (1.18%/0.93% in safety route 5) | safety route 7, full `signoff run` | 966ae54 |
 | Scan | chains of at most about 1,000 flops, one clock each | slice 11 x 953 to 987 and 86, safety 3 x 475 to 478 and 478, top 5 x 744 and 180; every chain shifts in simulation on the final netlists: the slice's and the safety partition's alone (slice route 3, safety route 3), and all 58 chains of the top with the partitions in it (top route 5) | `make scan-check-<level>` (`SCAN_STAGE=final`) | 33c02be, 1aa9e08, 0072979 |
