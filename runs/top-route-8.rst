@@ -113,7 +113,11 @@ The full run ended ``SIGNOFF FAIL sxb_top (not signed off): 21 passed;
 failed: slack; open: routing, ir, drc, lvs, clocks, electrical, levels``. The
 slack check failed only because the pending list still held top route 5's
 slack row. With the row removed, ``signoff run --only slack`` on the same
-build passed (see below). DRC found 1,546 M4.W.3 markers on the 186 windows
+build passed all its items::
+
+   PASS  slack        36 of 36 items passed
+   figures: period_ns=0.9375 setup_slack_ns=0.002051 hold_slack_ns=0.006549
+ DRC found 1,546 M4.W.3 markers on the 186 windows
 that sign-off draws, the SRAM-grid via pads of the pending row, and none of
 top route 5's M9.W.5, V8.AUX.1 and M4.S.2. The levels check finds no run of
 the partitions' own that judged the GDS the top merged, since this build
