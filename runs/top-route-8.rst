@@ -42,6 +42,18 @@ router reports as shorts to the obstruction and M4 spacing to it::
         srcs: obstruction: ... net:net10957
         bbox = (128.9480, 176.0760) - (129.9710, 176.1120) on Layer M4
 
+The marker nets are the sensor's own: 20 of its inputs (``cfg_we``,
+``cfg_data``, ``rd_ack``, ``ring_clk``, ``sns_clk``) and 21 of its outputs.
+The inputs come from wire buffers that repair placed near the ring node, at
+y = 54.5 um, 116 um south of the sensor, so they arrive on M7 and drop
+toward their pins where the pins are, inside the halo, through the closed M5
+and M6. The outputs have buffers just west of the halo and leave on their M4
+lanes, yet they too end with M4 spacing markers against the lanes' edges, so
+a lane of one wire width and the layer's spacing on either side is too
+narrow for the router's wire there. Buffering the inputs west of the halo
+like the outputs, and lanes wide enough for the end-of-line rules, are the
+changes that this points to. Neither is made yet.
+
 The other eight are V6 and M6 shorts to VSS at slice 0's west pins (x 10 um,
 y 260 to 271 um) and at the safety partition's north-east corner (x 211.8 um,
 y 31.9 um). No ECO stage ran (``ECO_sxb_top=0``).
