@@ -44,10 +44,10 @@ router reports as shorts to the obstruction and M4 spacing to it::
 
 The marker nets are the sensor's own: 20 of its inputs (``cfg_we``,
 ``cfg_data``, ``rd_ack``, ``ring_clk``, ``sns_clk``) and 21 of its outputs.
-The inputs come from wire buffers that repair placed near the ring node, at
-y = 54.5 um, 116 um south of the sensor, so they arrive on M7 and drop
-toward their pins where the pins are, inside the halo, through the closed M5
-and M6. The outputs have buffers just west of the halo and leave on their M4
+The configuration inputs and ``rd_ack`` (18 of them) come from wire
+buffers that repair placed at y = 54.5 to 55.9 um, about 116 um south of the
+sensor, so they arrive on M7 and drop toward their pins where the pins are,
+inside the halo, through the closed M5 and M6. The outputs have buffers just west of the halo and leave on their M4
 lanes, yet they too end with M4 spacing markers against the lanes' edges, so
 a lane of one wire width and the layer's spacing on either side is too
 narrow for the router's wire there. Buffering the inputs west of the halo
