@@ -42,9 +42,9 @@ router reports as shorts to the obstruction and M4 spacing to it::
         srcs: obstruction: ... net:net10957
         bbox = (128.9480, 176.0760) - (129.9710, 176.1120) on Layer M4
 
-The marker nets are the sensor's own: 20 of its inputs (``cfg_we``,
-``cfg_data``, ``rd_ack``, ``ring_clk``, ``sns_clk``) and 21 of its outputs.
-The configuration inputs and ``rd_ack`` (18 of them) come from wire
+The marker nets are the sensor's own: 18 of its inputs (``cfg_we``,
+``cfg_data``, ``rd_ack``, ``ring_clk``, ``sns_clk``) and 15 of its outputs.
+The configuration inputs and ``rd_ack`` (16 of them) come from wire
 buffers that repair placed at y = 54.5 to 55.9 um, about 116 um south of the
 sensor, so they arrive on M7 and drop toward their pins where the pins are,
 inside the halo, through the closed M5 and M6. The outputs have buffers just west of the halo and leave on their M4
