@@ -8,8 +8,8 @@ was still in its detailed route when its section in *Safety route 7* was
 written. This record follows route 8 to its end, finds why the ECO stage left
 those inputs alone, and tries two fixes: safety route 9, with the HB delay
 cells kept off the paths from input ports, and a placement trial that keeps
-free sites beside the input capture registers. Neither run was signed off,
-and safety route 7 stays the partition's latest full sign-off run.
+free sites beside the input capture registers. Route 9 then had a full
+sign-off run, which is now the partition's latest.
 
 Why the ECO stage inserted nothing
 ----------------------------------
@@ -151,8 +151,26 @@ left) setup was +5.6 ps at SS and hold -5.0 ps at SS and -8.5 ps at FF
    hold buffers taken out after moving over 10 um: 11
    eco changes: 1 new cells, 3 resized, 0 removed, 0 moved by legalization, 12 nets to route (5 for router markers)
 
-Route 9's final database in its build folder is the one with the far moves,
-and it was not signed off.
+Route 9 then went through the ECO stage as now written in its own build
+folder (``make final-sxb_safety abstract-sxb_safety THREADS=4 -o
+build/sxb_safety/route.odb``), with the same result as on the copy, and had a
+full ``signoff run --record``. It ended ``SIGNOFF FAIL sxb_safety (not signed
+off): 26 passed; failed: routing; open: slack``::
+
+   fail hold/func/FF: -0.007798 ns (at least 0), cmp_flag[0] to flag_q[0]$_SDFF_PN0_/D; 10 of 4111 endpoints miss
+   fail hold/func/TT: -0.008694 ns (at least 0), cmp_flag[0] to flag_q[0]$_SDFF_PN0_/D; 10 of 4111 endpoints miss
+   fail rules/Metal_Spacing/M3: 1 ...: VSS and net1635 at 19.793 33.480 um
+
+Setup passes (+6.5 ps), and so do the die-area goal (5,773.7 um2 against
+5,774), crossings, the static drop, DRC, LVS, clocks, electrical and the
+mutants, so the two failures of safety route 7 are gone. The hold misses are
+the compare flags and route-error inputs of the window above, and the one
+router marker lies at the compare inputs' pins on the west edge, whose
+crowding the picture shows (the dense column at the left, between the
+westmost SRAMs).
+
+.. image:: img/sxb_safety_route9_final.png
+   :width: 100%
 
 Safety place trial: free sites beside the capture registers
 -----------------------------------------------------------
@@ -169,7 +187,7 @@ What is open
 ------------
 
 The compare inputs' hold at FF stays open on its pending row with safety
-route 7's signed-off figure. The ECO stage no longer turns those misses into
+route 9's figure. The ECO stage no longer turns those misses into
 setup misses, but it does not mend them either. The window at the 70% and 80% inputs holds one
 plain buffer with no margin, and the west edge has no free rows for it. Two
 causes remain to be worked on: the capture registers' leaves, which arrive

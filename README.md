@@ -4,7 +4,7 @@ Coupeville-SXB is the request crossbar of an ASIL-D safety fabric, built in ASAP
 
 ![Routed die of top route 8, drawn from its merged GDS by flow/die_image.py: the four slice partitions and the safety partition outlined in blue, its seven SRAMs in red, the sensor in orange in the middle band, signal wiring M2 to M6 in grey and M7 in green](runs/img/sxb_top_route8_die.png)
 
-The picture was drawn by `flow/die_image.py` from the final GDS of top route 8, which carries slice route 5 and safety route 7. The design is **not signed off**. Every level has been routed to GDS and has had a full `signoff run` on the current flow (slice ECO 1, safety route 7, top route 8), and the misses are listed under Status below and in `tb/pending`.
+The picture was drawn by `flow/die_image.py` from the final GDS of top route 8, which carries slice route 5 and safety route 7. The design is **not signed off**. Every level has been routed to GDS and has had a full `signoff run` on the current flow (slice ECO 1, safety route 9, top route 8), and the misses are listed under Status below and in `tb/pending`.
 
 ## Targets and results
 
@@ -17,8 +17,8 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 | Fabric clock, slice at sign-off (routed, extracted, ECO stage) | setup and hold met | setup -6.6 ps at SS (16 endpoints, 0.060 ns in all, in the primary's route table to its test slot), output budget of `cmp_exact` met; +60.7 ps at TT; hold +7.9 ps (slice route 5 without the ECO stage: -32.6 ps; slice route 3: -270.0 ps) | slice ECO 1, full `signoff run` | 902e735 |
 | Slice, other sign-off checks | SIGNOFF PASS | open: slack and VSS drop 0.535% (limit 0.5%); electrical (no slew pin over the limit), routing (no marker after the ECO stage's route), DRC, LVS, equivalence, gate-level simulation, clocks, crossings, power, mutants and the die-area goal pass; the register spread is 35.8 ps and the insertion 355.8 ps on extracted wires (slice route 5) | slice ECO 1, full `signoff run` | 902e735 |
 | Fabric clock, safety placement | WNS at least -47 ps | +68.6 ps | safety route 1 (placement) | 70666c7 |
-| Fabric clock, safety partition at sign-off (extracted, every mode and corner) | setup and hold met | setup +6.2 ps; hold -13.9 ps at FF on the compare inputs from the slices (12 endpoints; 88 in safety route 5), where the second register stage now leaves room for a buffer that repair did not insert | safety route 7, full `signoff run` with the ECO stage | 966ae54 |
-| Safety partition, other sign-off checks | SIGNOFF PASS | SIGNOFF FAIL in its recorded full run: the die area (5,780.7 um², locked 5,774, since the floorplan had sized the width from the grown cell area) and the crossings check (a scan chain ended on a `command_pattern` register) fail, both fixed in the flow for safety route 8; no router marker, drop 0.38% VDD and 0.33% VSS (1.18% and 0.93% in safety route 5), DRC, LVS, equivalence, gate-level simulation, clocks, power and mutants pass | safety route 7, full `signoff run` | 966ae54 |
+| Fabric clock, safety partition at sign-off (extracted, every mode and corner) | setup and hold met | setup +6.5 ps; hold -7.8 ps at FF on the compare flags from the slices (10 endpoints; -13.9 ps on 12 in safety route 7), where the window at the 70% and 80% inputs holds one plain buffer and the rows at their pins are full | safety route 9, full `signoff run` with the ECO stage | SAFETY9 |
+| Safety partition, other sign-off checks | SIGNOFF PASS | SIGNOFF FAIL in its recorded full run on one router marker at the compare inputs' pins (M3 spacing to VSS); the die area (5,773.7 um², locked 5,774) and crossings now pass, with the static drop, DRC, LVS, equivalence, gate-level simulation, clocks, electrical, power and mutants | safety route 9, full `signoff run` | SAFETY9 |
 | Fabric clock, top placement and clock tree (partitions as abstracts) | WNS at least -47 ps at placement | +40.0 ps at placement, -42.0 ps after the clock tree (slice 0's reset copy to the egress valids), hold met at SS and FF (+20.9, +7.7 ps); the scan ports' setup is a proven false path in the functional mode (they missed by 195.5 ps before, top route 3) | top route 5 (release build, routed views) | 0072979 |
 | Fabric clock, top at global route (routed partitions' views) | met at sign-off | setup +20.0 ps at SS after repair (-9.4 ps before it); hold +13.5 ps at SS and +10.0 ps at FF; the route converges in 13 extra rounds and repeats from a fresh session (top route 5: -154.7 ps, hold -24.2 ps at FF) | top global route 2, on the views of slice route 5 and safety route 7 | f220a81 |
 | Fabric clock, top at sign-off (routed, extracted, no ECO stage, partitions as their views) | setup and hold met | met at every corner and mode: setup +2.1 ps at SS (`ini1_hdr[13]` to the feed of slice 0), hold +6.5 ps at FF, +20.9 ps at TT, +6.8 ps at SS (top route 5: -133.8 ps and -34.8 ps) | top route 8, full `signoff run` and `--only slack` after its pending row went | 3f30b05 |
@@ -51,11 +51,11 @@ The top's power in the sustained workload is 16.75 mW (top route 8), the safety 
 
 ## Status
 
-This checkout holds the specification, the RTL at full size (frozen, with one change since: the compare results' second register stage, run record *Slice compare 3*), the testbenches and reference model, the protocol models, the constraints, and the flow from synthesis through clock trees, routing, an ECO stage, the final database and GDS, with scan chains stitched at every level. The slice's latest full run, slice ECO 1 (slice route 5 through the ECO stage), ends SIGNOFF OPEN with setup at -6.6 ps and its VSS drop on their pending rows. The safety partition's latest full run, safety route 7, ends SIGNOFF FAIL on its die area and one scan-chain end at a synchronizer stage, both fixed in the flow since. Safety routes 8 and 9 were not signed off (run record *Safety routes 8 and 9*). The top was routed again as top route 8, on the global route of top global route 2 (converging in 13 rounds) and the views of slice route 5 and safety route 7. Its full run ends SIGNOFF FAIL with setup and hold met at every corner, and with its routing at the sensor's pins, drop, DRC, slew, clock slew and levels open; the failed slack check only held a stale pending row and passes alone. Nothing is signed off.
+This checkout holds the specification, the RTL at full size (frozen, with one change since: the compare results' second register stage, run record *Slice compare 3*), the testbenches and reference model, the protocol models, the constraints, and the flow from synthesis through clock trees, routing, an ECO stage, the final database and GDS, with scan chains stitched at every level. The slice's latest full run, slice ECO 1 (slice route 5 through the ECO stage), ends SIGNOFF OPEN with setup at -6.6 ps and its VSS drop on their pending rows. The safety partition's latest full run, safety route 9, ends SIGNOFF FAIL on one router marker at its compare inputs' pins, with hold at those inputs open (-7.8 ps at FF); its die area and crossings, which failed in safety route 7, pass (run record *Safety routes 8 and 9*). The top was routed again as top route 8, on the global route of top global route 2 (converging in 13 rounds) and the views of slice route 5 and safety route 7. Its full run ends SIGNOFF FAIL with setup and hold met at every corner, and with its routing at the sensor's pins, drop, DRC, slew, clock slew and levels open; the failed slack check only held a stale pending row and passes alone. Nothing is signed off.
 
 Closed: the specification and interface document, the review table (with a fresh review of the changed partition trees), the link and pipeline models, the RTL of every unit at full size and its freeze, the compare results' second register stage with its budgets (a mismatch reaches `fault_*` in 6 cycles at D = 1, inside the requirement's 7), the top-level testbench and the benches of the safety partition and the slice alone, the reference model, constraints by level and mode, the flow through placement at every level with scan chains stitched and simulated, the clock-tree, routing, ECO, final and GDS stages, the partitions' detailed routes with no marker, both partitions' register spread within 40 ps (slice 35.8 ps, safety 38.5 ps on extracted wires), the slice's slew limits, the safety partition's routing and static drop (0.38%/0.33%), the partitions' clock pins, DRC, LVS, equivalence, gate-level simulation, the slice's die-area goal, the top's clock trunk, grid and bump plan, the scan ports' functional-mode exception with its netlist proof, flat timing across the levels on the final data of top route 5, and the project's own sign-off-stage checks with their bad inputs.
 
-Open (each in `tb/pending`): the slice's setup at sign-off (-6.6 ps at SS in the primary's route table) and its VSS drop (0.535%, with a grid fix built only to global route in slice placement 5); the safety partition's hold at the compare inputs from the slices (-13.9 ps at FF on 12 endpoints in safety route 7), where the window at the 80% route-error inputs holds one plain buffer with no margin and the rows at those pins are full; the utilization check on both partitions' final databases (64.6% and 63.9%; 62% at global route in slice placement 5); and at the top (top route 8): 158 router markers and 5 LVS shorts, 150 of them at the sensor's pins, whose lanes through the halo give no room for the nets' wire and vias, with 23 nets over the sensor and halo in the keep-out check; the drop (2.11% and 2.58% against 1.5%); 1,546 M4.W.3 markers at the SRAM-grid via pads; 14 slew pins and 18 clock pins over their limits; the levels check; and flat timing, last run on top route 5.
+Open (each in `tb/pending`): the slice's setup at sign-off (-6.6 ps at SS in the primary's route table) and its VSS drop (0.535%, with a grid fix built only to global route in slice placement 5); the safety partition's hold at the compare inputs from the slices (-7.8 ps at FF on 10 endpoints in safety route 9) and its one router marker there, where the window at the 80% route-error inputs holds one plain buffer with no margin and the rows at those pins are full; the utilization check on both partitions' final databases (64.6% and 63.9%; 62% at global route in slice placement 5); and at the top (top route 8): 158 router markers and 5 LVS shorts, 150 of them at the sensor's pins, whose lanes through the halo give no room for the nets' wire and vias, with 23 nets over the sensor and halo in the keep-out check; the drop (2.11% and 2.58% against 1.5%); 1,546 M4.W.3 markers at the SRAM-grid via pads; 14 slew pins and 18 clock pins over their limits; the levels check; and flat timing, last run on top route 5.
 
 Hand-off: `make handoff` builds the views that chip integration takes (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level, and the sensor's views) into `build/handoff`, and `doc/integration.rst` tells an integrator how to use them. The exit criteria's current figures are in `runs/handoff-1.rst`: the sensor's configuration interface closes against its Liberty at SS and FF (hold at FF 58.2 ps the least), its rail is at 0.301% and the feedthrough passes, while the sensor keep-out and the flat partition budgets fail (top route 5).
 
