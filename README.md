@@ -45,7 +45,7 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 
 The three size figures are far from the estimates. The slice holds two full copies of its route table and input buffers in flops, and the flow maps for delay. The safety partition's logic is small beside its SRAMs. Nothing was added or left out to move a count, and `SHADOW_DELAY` was set to 1, the value nearest the slice's estimate.
 
-The top's power in the sustained workload is 16.75 mW (top route 8), the safety partition's 33.7 mW (safety route 7) and the slice's 23.8 mW (slice route 5), each from its own full run. The top's DRC found 1,546 markers on the 186 windows that sign-off draws, all M4.W.3 (vertical M4 at an even multiple of the minimum width, at the SRAM-grid via pads), and is open (top route 8). Detailed routing is the long stage on this machine. The slice's takes 92.7 minutes at eight threads with no marker left (slice route 5, beside other runs; 83.6 minutes alone in slice route 4, 4.1 hours in slice route 3), and the safety partition's 47 minutes at four (safety route 7). The top's took 45.7 minutes at twelve threads on the global route of top global route 2 (top route 8; 3.95 hours in top route 5). The slice's ECO stage routes again in 18 minutes at eight threads (slice ECO 1).
+The top's power in the sustained workload is 16.75 mW (top route 8), the safety partition's 33.7 mW (safety route 9) and the slice's 23.8 mW (slice route 5), each from its own full run. The top's DRC found 1,546 markers on the 186 windows that sign-off draws, all M4.W.3 (vertical M4 at an even multiple of the minimum width, at the SRAM-grid via pads), and is open (top route 8). Detailed routing is the long stage on this machine. The slice's takes 92.7 minutes at eight threads with no marker left (slice route 5, beside other runs; 83.6 minutes alone in slice route 4, 4.1 hours in slice route 3), and the safety partition's 47 minutes at four (safety route 7). The top's took 45.7 minutes at twelve threads on the global route of top global route 2 (top route 8; 3.95 hours in top route 5). The slice's ECO stage routes again in 18 minutes at eight threads (slice ECO 1).
 
 ![Routed slice partition (slice route 5, final database): primary copy in the north fence, shadow in the south fence, delay lines and comparator in the band between](runs/img/sxb_slice_route5_final.png)
 
