@@ -45,12 +45,14 @@ set_output_delay {*}$fabric -min 0 $fabric_out
 # of the period between the two pins. The flags leave the slice from its comparator and primary
 # copy, which keep 30%, so this partition keeps 20%. Exact, test and syndrome leave from the
 # slice's second register stage, and each side keeps a quarter.
+# Each slice holds these outputs for 15 ps after its reference edge.
+set compare_hold 15
 set slice_in [get_ports {cmp_flag* route_error* credit_error*}]
 set_input_delay {*}$fabric -max [expr {0.8 * $fabric_period}] $slice_in
-set_input_delay {*}$fabric -min 0 $slice_in
+set_input_delay {*}$fabric -min $compare_hold $slice_in
 set staged_in [get_ports {cmp_exact* cmp_test* cmp_syndrome*}]
 set_input_delay {*}$fabric -max [expr {0.75 * $fabric_period}] $staged_in
-set_input_delay {*}$fabric -min 0 $staged_in
+set_input_delay {*}$fabric -min $compare_hold $staged_in
 
 # Fault outputs drive the top's fault pins through port buffers alone, so the outside takes the
 # pin budget plus the top's wiring.

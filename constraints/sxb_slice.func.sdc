@@ -50,12 +50,15 @@ set_output_delay {*}$fabric -min 0 $fabric_out
 # the period between the two pins. The flag and the error flags leave from the comparator and
 # the primary copy, so the slice keeps 30% and the safety partition 20%. The exact, test and
 # syndrome outputs leave from a second register stage, and each side keeps a quarter.
+# Each of them leaves a register through its output buffer alone. The slice holds them for 15 ps
+# after its reference edge, and the safety partition takes that as their minimum input delay.
+set compare_hold 15
 set safety_out [get_ports {cmp_flag route_error credit_error}]
 set_output_delay {*}$fabric -max [expr {0.7 * $fabric_period}] $safety_out
-set_output_delay {*}$fabric -min 0 $safety_out
+set_output_delay {*}$fabric -min -$compare_hold $safety_out
 set staged_out [get_ports {cmp_exact cmp_test cmp_syndrome*}]
 set_output_delay {*}$fabric -max [expr {0.75 * $fabric_period}] $staged_out
-set_output_delay {*}$fabric -min 0 $staged_out
+set_output_delay {*}$fabric -min -$compare_hold $staged_out
 
 # Ring ports and the ring-domain reset. Each node keeps 30% of the ring period and the top
 # 2.0 ns between two nodes. Slice 0's ring outputs drive the die's ring_out pins through port

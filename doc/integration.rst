@@ -211,16 +211,16 @@ SDC files and timing models hold.
      - 328.1 ps (35%)
      - 609.4 ps
    * - slice ``cmp_flag``, ``route_error``, ``credit_error``
-     - 656.25 ps (70%)
+     - 656.25 ps (70%), minimum -15 ps
      - 281.25 ps
    * - slice ``cmp_exact``, ``cmp_test``, ``cmp_syndrome``
-     - 703.125 ps (75%)
+     - 703.125 ps (75%), minimum -15 ps
      - 234.375 ps
    * - safety ``cmp_flag``, ``route_error``, ``credit_error``
-     - 750 ps (80%)
+     - 750 ps (80%), minimum 15 ps
      - 187.5 ps
    * - safety ``cmp_exact``, ``cmp_test``, ``cmp_syndrome``
-     - 703.125 ps (75%)
+     - 703.125 ps (75%), minimum 15 ps
      - 234.375 ps
    * - other slice ``clk`` outputs, safety ``clk`` inputs and outputs
      - 468.75 ps (50%)

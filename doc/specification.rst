@@ -893,7 +893,8 @@ against it. For an input, the top's share runs from the reference to the data
 at the partition's pin, launch clock included. For an output, it is the time
 that the capturing side needs after the pin, up to the next edge at the
 reference. The partition keeps the rest of the period less the setup
-uncertainty. The minimum of every budget is zero.
+uncertainty. The minimum of every budget is zero, except between a slice's
+compare and error outputs and the safety partition's inputs (below).
 
 Partition outputs carry an output delay of half the fabric period
 (468.75 ps), which leaves the top room for a route of about 200 um with
@@ -930,6 +931,17 @@ share also holds what lies beyond the top.
   ``cmp_test`` and ``cmp_syndrome`` leave the slice from a second register
   stage that can sit at its pins (see Delayed lockstep), so each side
   keeps a quarter of the period and both external delays are 703.125 ps.
+  With a minimum of zero on both sides, the safety partition's hold check
+  at these inputs counts none of the slice register's clock-to-output,
+  and at the 80% inputs only about 18 ps lay between hold at FF and setup
+  at SS (run record *Safety routes 8 and 9*). Every one of these outputs
+  leaves a slice register (``SDFHx1``, at least 36 ps from clock to output at
+  FF) through its output buffer alone. The slice therefore holds them for
+  15 ps after its reference edge, a minimum output delay of -15 ps, and the
+  safety partition's inputs carry a minimum input delay of 15 ps. That
+  leaves about 20 ps of the clock-to-output for an offset at FF between a
+  slice's registers and the safety partition's. Flat timing measures that
+  offset and checks both minimums.
   The 187.5 ps that the safety partition kept before left no room for hold
   repair. At sign-off of safety route 5 the syndrome inputs missed hold by
   14.0 ps at FF, and one plain hold buffer would have taken their setup at
@@ -954,16 +966,16 @@ share also holds what lies beyond the top.
      - 328 ps (35%)
      - 609 ps
    * - slice ``cmp_flag``, ``route_error``, ``credit_error``
-     - 656.25 ps (70%)
+     - 656.25 ps (70%), minimum -15 ps
      - 281.25 ps
    * - slice ``cmp_exact``, ``cmp_test``, ``cmp_syndrome``
-     - 703.125 ps (75%)
+     - 703.125 ps (75%), minimum -15 ps
      - 234.375 ps
    * - safety ``cmp_flag``, ``route_error``, ``credit_error``
-     - 750 ps (80%)
+     - 750 ps (80%), minimum 15 ps
      - 187.5 ps
    * - safety ``cmp_exact``, ``cmp_test``, ``cmp_syndrome``
-     - 703.125 ps (75%)
+     - 703.125 ps (75%), minimum 15 ps
      - 234.375 ps
    * - other ``clk`` inputs and outputs
      - 468.75 ps (50%)

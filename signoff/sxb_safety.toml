@@ -49,12 +49,12 @@ output_ns = [0.0, 3.5]
 [[timing.port]]
 name = ["cmp_flag*", "route_error*", "credit_error*"]
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.015, 0.75]
 
 [[timing.port]]
 name = ["cmp_exact*", "cmp_test*", "cmp_syndrome*"]
 modes = ["func"]
-input_ns = [0.0, 0.703]
+input_ns = [0.015, 0.703]
 
 [[timing.port]]
 name = ["ring_rst_n"]

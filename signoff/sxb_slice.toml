@@ -45,12 +45,12 @@ output_ns = [0.0, 3.5]
 [[timing.port]]
 name = ["cmp_flag", "route_error", "credit_error"]
 modes = ["func"]
-output_ns = [0.0, 0.656]
+output_ns = [-0.015, 0.656]
 
 [[timing.port]]
 name = ["cmp_exact", "cmp_test", "cmp_syndrome*"]
 modes = ["func"]
-output_ns = [0.0, 0.703]
+output_ns = [-0.015, 0.703]
 
 [[timing.port]]
 name = ["ring_rst_n", "slice_id*"]

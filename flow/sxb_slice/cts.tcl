@@ -80,6 +80,36 @@ if {[llength $groups]} {
 }
 puts "ring_clk leaves: [llength $far] registers moved to [llength $groups] new leaf buffers"
 
+# The builder clusters the clock gates by location with the registers, and one leaf drove four
+# gates spread from x 158 to 226 um, the farthest 66 um from its buffer (92.8 ps of slew at that
+# gate at SS after global route, against the 60 ps clock slew limit at TT). A gate more than
+# 25 um from its leaf buffer gets a leaf buffer of its own beside it, driven from the same
+# branch net, so that it stays at the same depth.
+set gate_leaf_reach 25.0
+set far_gates {}
+foreach net [$block getNets] {
+  if {![string match "clknet_leaf_*_clk" [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf [$driver getInst]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![string match "ICG*" [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $gate_leaf_reach * $dbu} continue
+    lappend far_gates [list $iterm [[$leaf findITerm A] getNet] $x $y]
+  }
+}
+set index 0
+foreach entry $far_gates {
+  lassign $entry iterm branch x y
+  set leaf_net [new_clock_buffer $block $leaf_master gate_leaf_$index $branch $x $y]
+  incr index
+  $iterm disconnect
+  $iterm connect $leaf_net
+}
+puts "clock gate leaves: [llength $far_gates] gates moved to leaf buffers of their own"
+
 # Scan flops of one input buffer sit interleaved under eight clock gates, so a chain stitched by
 # placement alone passed from one gate's leaf to another's at almost every hop. Each hop is a
 # QN to SI wire with no logic, and the two leaves share nothing below the gates' common driver,
