@@ -429,7 +429,7 @@ registers a leaf, and the two branch levels left crossed the SRAMs on long
 nets. Each SRAM's clock pin gets a ``BUFx16f`` of its own beside it, fed
 from the net above the nearest leaf.
 
-The slice's tree stage, in ``flow/sxb_slice/cts.tcl``, does two more things
+The slice's tree stage, in ``flow/sxb_slice/cts.tcl``, does four more things
 once the tree is built. Every scan chain is stitched again so that it visits
 its flops leaf by leaf, keeping its first and last flop. Stitched by
 placement alone, a chain went from one clock gate's leaf to another's at
@@ -439,7 +439,19 @@ stage's hold buffers fell from 5,116 to 867 in slice placement 5). Then the
 ring's output registers beside their pins on the south edge, move to leaves
 of their own under a new branch buffer on the root net. Without that the
 builder hung them on leaves up to 86 um away, and their clock slew reached
-114.9 ps at SS.
+114.9 ps at SS. A clock gate more than 25 um from its leaf buffer gets a leaf
+buffer of its own beside it, on the same branch net. The builder had put
+four gates from x 158 to 226 um on one leaf, and the farthest saw 92.8 ps
+of clock slew at SS after global route.
+
+Last, the slot registers of both copies (``slot_lane`` and ``slot_target``)
+take one more ``BUFx12f`` after their leaf, about 35 ps at SS, as useful
+skew. They capture the route lookup, whose path from the route table
+through its SEC-DED check and the slot decision takes about 890 ps at SS
+and set the slice's worst setup in every run so far, while the paths that
+they launch had more than 350 ps to spare at global route in slice
+placement 5. No port path starts or ends at them, so the port registers'
+skew does not move.
 
 The global router lays the clock nets above the leaves on M4 to M6 and the
 leaf nets mostly on M2 and M3. The tree stage estimates the former with the

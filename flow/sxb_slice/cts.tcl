@@ -251,3 +251,30 @@ set dbu [$block getDbUnitsPerMicron]
 puts [format "scan order: %d chains, %d hops between clock leaves before and %d after, %.0f um of\
   hops before and %.0f after, %d idle buffers removed" [llength $chains] $hops_before $hops_after \
   [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}] [llength $idle]]
+
+# The slot registers capture the route lookup, whose path from the route table through its
+# SEC-DED check and the slot decision takes about 890 ps at SS, while every path that they
+# launch has over 350 ps to spare (slice placement 5, global route). Their clock takes one more
+# buffer after its leaf, about 35 ps at SS, and the capture gains it. None of them is on a path
+# from or to a port, so the port registers' skew is unchanged.
+set slot_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_(primary|shadow)/slot_(lane|target)\\?\[} [$inst getName]]} continue
+  if {![string match "SDFH*" [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  dict lappend slot_leaves [[$clock_pin getNet] getName] $clock_pin
+}
+set index 0
+dict for {leaf_name pins} $slot_leaves {
+  set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
+  set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set slot_net [new_clock_buffer $block $leaf_master slot_$index [$block findNet $leaf_name] $x $y]
+  incr index
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $slot_net
+  }
+}
+puts "slot registers: [tcl::mathop::+ 0 {*}[lmap pins [dict values $slot_leaves] {llength $pins}]] behind $index delay buffers on their leaves"
