@@ -39,6 +39,10 @@ set_input_delay {*}$fabric -min 0 $fabric_in
 set_output_delay {*}$fabric -max $partition_delay $fabric_out
 set_output_delay {*}$fabric -min 0 $fabric_out
 
+# The slices hold their compare and error outputs for 15 ps after their reference edge in shift
+# as in functional operation, since the same registers drive them.
+set_input_delay {*}$fabric -min 15 [get_ports {cmp_* route_error* credit_error*}]
+
 # Ring ports
 set_input_delay {*}$ring -max $partition_delay [get_ports {ring_in_* ring_rst_n scan_in[3]}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_* ring_rst_n scan_in[3]}]

@@ -38,6 +38,10 @@ set_input_delay {*}$fabric -min 0 $fabric_in
 set_output_delay {*}$fabric -max $partition_delay $fabric_out
 set_output_delay {*}$fabric -min 0 $fabric_out
 
+# The compare and error outputs are held for 15 ps after the reference edge in shift as in
+# functional operation, since the same registers drive them.
+set_output_delay {*}$fabric -min -15 [get_ports {cmp_* route_error credit_error}]
+
 # Ring ports
 set_input_delay {*}$ring -max $partition_delay [get_ports {ring_in_* ring_rst_n slice_id* scan_in[11]}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_* ring_rst_n slice_id* scan_in[11]}]

@@ -306,7 +306,8 @@ the fitted layer RC.
        clock-to-Q at its smallest load (36 ps) less the largest offset at FF
        between a slice's registers and the safety partition's (C2), with the
        reason written beside it. Flat timing at FF checks it.
-     - open. Safety route 5 keeps the miss (-14.0 ps at FF) with the tree
+     - closed at the partitions, open in flat timing. Safety route 5 keeps
+       the miss (-14.0 ps at FF) with the tree
        balanced to 31.4 ps. A minimum input delay needs the slice to promise
        it at its outputs, whose setup already misses by 25.5 ps (slice route
        4), so the window only moves. A second register stage for the compare
@@ -319,7 +320,12 @@ the fitted layer RC.
        routes 8 and 9). The window itself stays narrow at the 80% inputs:
        ``route_error_q[0]`` had 18.4 ps between hold at FF and setup at SS in
        safety route 8, one plain buffer with no margin, so the minimum input
-       delay of this case is the fix that remains for them.
+       delay of this case is the fix that remains for them. Closed in safety
+       route 10: each slice holds its compare and error outputs for 15 ps
+       after its reference edge (minimum output delay -15 ps, checked in the
+       slice's own sign-off), the safety partition's inputs carry 15 ps of
+       minimum input delay in both modes, and the partition signed off with
+       hold at +6.9 ps. Flat timing on these views has not been run.
    * - C7
      - The port delays count from the registers' mean arrival, which the SDC
        finds when it is read. The global route stage reads it before any wire

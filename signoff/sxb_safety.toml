@@ -35,7 +35,8 @@ model = ["views/vt_monitor.v"]
 # Partition budgets, as the specification derives them: half the period on each side, the
 # slices' compare flag and error outputs straight to this partition (80%), their staged
 # compare results (75%), ring ports to the next node (70%), and the fault outputs with the top's
-# pin budget plus its wiring
+# pin budget plus its wiring. The slices hold their compare and error outputs 15 ps after their
+# reference edge in both modes, which is these inputs' minimum.
 [[timing.port]]
 name = ["clk", "ring_clk"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -71,6 +72,11 @@ name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.468]
 output_ns = [0.0, 0.468]
+
+[[timing.port]]
+name = ["cmp_*", "route_error*", "credit_error*"]
+modes = ["shift"]
+input_ns = [0.015, 5.0]
 
 [[timing.port]]
 name = ["*"]

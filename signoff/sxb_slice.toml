@@ -31,7 +31,8 @@ model = ["views/vt_monitor.v"]
 # Partition budgets, as the specification derives them: inputs come from top registers beside
 # the slice's edge (35% of the period), outputs go to registers across the die (half), the
 # compare flag and error outputs straight to the safety partition (70%), the staged compare
-# results the same way (75%), ring ports to the next node or the die's ring_out pins (70%)
+# results the same way (75%), ring ports to the next node or the die's ring_out pins (70%).
+# The compare and error outputs are held 15 ps after the reference edge in both modes.
 [[timing.port]]
 name = ["clk", "ring_clk"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -62,6 +63,11 @@ name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.328]
 output_ns = [0.0, 0.468]
+
+[[timing.port]]
+name = ["cmp_*", "route_error", "credit_error"]
+modes = ["shift"]
+output_ns = [-0.015, 5.0]
 
 [[timing.port]]
 name = ["*"]
