@@ -39,7 +39,38 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -numb
 # VDD and VSS stand half a pitch apart on M6, so that the M8 straps over them can be 1.6 um wide
 # (the deck wants 1 um between M8 wires of that width)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+
+# The top's own M8 pairs stay out of the slice bands, 1.89 um short of each slice as its grid's
+# halo kept them before. Over a slice band the M8 straps follow the slice's pins across the whole
+# core instead (below).
+set slice_bands {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sxb_slice"} continue
+  set box [$inst getBBox]
+  lappend slice_bands [list [expr {[$box yMin] / double($dbu) - 1.89}] [expr {[$box yMax] / double($dbu) + 1.89}]]
+}
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+# Runs of whole pairs. A pair whose VSS strap would enter a slice band is left out whole, because
+# pdngen drops a lone strap that stands 1.1 um from a strap of an earlier call.
+set m8_runs {}
+set run_count 0
+for {set center [expr {$partition_margin + 0.513}]} {$center + 2.7 + 0.8 <= $core_top} {set center [expr {$center + 5.4}]} {
+  set clear 1
+  foreach band $slice_bands {
+    lassign $band low high
+    if {$center + 2.7 + 0.8 > $low && $center - 0.8 < $high} { set clear 0 }
+  }
+  if {$clear && !$run_count} { set run_first $center }
+  if {$clear} { incr run_count }
+  if {!$clear && $run_count} { lappend m8_runs [list $run_first $run_count] }
+  if {!$clear} { set run_count 0 }
+}
+if {$run_count} { lappend m8_runs [list $run_first $run_count] }
+foreach run $m8_runs {
+  lassign $run run_first run_count
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset [expr {$run_first - $partition_margin}] \
+    -number_of_straps $run_count -nets {VDD VSS}
+}
 
 # M7 straps join M6 to M8, here and over the partitions, on one lattice across the die (VDD and
 # VSS 5.4 um apart, each net at 10.8 um). A via stack along the whole length of two parallel
@@ -146,15 +177,16 @@ proc supply_straps {master} {
     }
   }
   set centers [lsort -integer -index 0 $centers]
+  set pairs [expr {[llength $centers] / 2}]
   lassign [lindex $centers 0] first kind width
   lassign [lindex $centers 1] second
   lassign [lindex $centers 2] third
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {double($first) / $dbu}] [expr {$kind eq "POWER" ? "POWER" : "GROUND"}] \
-    [expr {double($width) / $dbu}] [expr {double($second - $first - $width) / $dbu}] [expr {double($third - $first) / $dbu}]]
+    [expr {double($width) / $dbu}] [expr {double($second - $first - $width) / $dbu}] [expr {double($third - $first) / $dbu}] $pairs]
 }
 foreach partition {sxb_slice sxb_safety} {
-  lassign [supply_straps [[ord::get_db] findMaster $partition]] offset first width spacing pitch
+  lassign [supply_straps [[ord::get_db] findMaster $partition]] offset first width spacing pitch pairs
   define_pdn_grid -name $partition -macro -cells $partition -voltage_domains CORE -halo {0 1.89 0 1.89}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $partition} { set box [$inst getBBox] }
@@ -167,15 +199,40 @@ foreach partition {sxb_slice sxb_safety} {
         -number_of_straps $count -nets $net
     }
   }
-  set nets [expr {$first eq "POWER" ? {VDD VSS} : {VSS VDD}}]
-  add_pdn_stripe -grid $partition -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset \
-    -nets $nets
-  set gap [expr {fmod($offset + ($width + $spacing + $pitch) / 2, $pitch)}]
-  add_pdn_stripe -grid $partition -layer M8 -width 2.0 -spacing [expr {$pitch - 2.0}] -pitch [expr {2 * $pitch}] \
-    -offset $gap -nets {VDD VSS}
+  if {$partition eq "sxb_safety"} {
+    set nets [expr {$first eq "POWER" ? {VDD VSS} : {VSS VDD}}]
+    set gap [expr {fmod($offset + ($width + $spacing + $pitch) / 2, $pitch)}]
+    add_pdn_stripe -grid $partition -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset \
+      -nets $nets
+    add_pdn_stripe -grid $partition -layer M8 -width 2.0 -spacing [expr {$pitch - 2.0}] -pitch [expr {2 * $pitch}] \
+      -offset $gap -nets {VDD VSS}
+  }
   add_pdn_connect -grid $partition -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid $partition -layers {M7 M8} -cut_pitch 0.078
-  add_pdn_connect -grid $partition -layers {M8 M9} -cut_pitch 0.114
+  # Over a slice M8 and M9 both belong to the core grid, whose own connection makes those vias.
+  # A second one here would stack a copy on each of them.
+  if {$partition eq "sxb_safety"} {
+    add_pdn_connect -grid $partition -layers {M8 M9} -cut_pitch 0.114
+  }
+}
+
+# Slices: their M8 straps belong to the core grid and run from the west core edge to the east one,
+# so that the columns beside each slice take their supply from the slice's straps and the M9
+# straps over it. The columns' own M8 used to stop at the slice edge, and the net without an M9
+# strap over that edge reached each column only through the channels and strips (2.11% VDD and
+# 2.58% VSS at the east column in top route 8).
+lassign [supply_straps [[ord::get_db] findMaster sxb_slice]] offset first width spacing pitch pairs
+set nets [expr {$first eq "POWER" ? {VDD VSS} : {VSS VDD}}]
+set gap [expr {fmod($offset + ($width + $spacing + $pitch) / 2, $pitch)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sxb_slice"} continue
+  set base [expr {[[$inst getBBox] yMin] / double($dbu) - $partition_margin}]
+  add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset [expr {$base + $offset}] \
+    -number_of_straps $pairs -nets $nets
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch [expr {2 * $pitch}] -offset [expr {$base + $gap}] \
+    -number_of_straps [expr {$pairs / 2}] -nets VDD
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch [expr {2 * $pitch}] -offset [expr {$base + $gap + $pitch}] \
+    -number_of_straps [expr {($pairs - 1) / 2}] -nets VSS
 }
 
 # Sensor: its VDDS and VSS pins run upright on M7, and M8 straps of its own cross them. VSS joins
