@@ -340,6 +340,44 @@ foreach node [lsort -real -decreasing -index 1 $nodes] {
 # Leaf trees under the taps. Only the listed nets get a tree, so the trunks keep their buffers.
 clock_tree_synthesis -clk_nets $tree_nets -root_buf [lindex $leaf_buffers end] -buf_list $leaf_buffers \
   -sink_clustering_enable
+
+# The builder leaves some leaf trees' buffers far from their registers: all eight of group 1L's
+# leaf buffers stood in the south strip, 50 to 56 um below their registers beside the safety
+# partition, and the 18 registers on one of them saw 68.7 ps of clock slew at TT (top route 8).
+# Each buffer of a leaf tree that stands more than 10 um from the centre of its loads is moved
+# there, with its dummy loads, leaves first. The balance below legalizes them.
+set far_limit 10.0
+set moved {}
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set xs {}
+    set ys {}
+    set dummies {}
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match clkload* [$load getName]]} {
+        lappend dummies $load
+        continue
+      }
+      set box [$load getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    if {![llength $xs]} continue
+    set box [$inst getBBox]
+    set dx [expr {round([mean $xs] - ([$box xMin] + [$box xMax]) / 2.0)}]
+    set dy [expr {round([mean $ys] - ([$box yMin] + [$box yMax]) / 2.0)}]
+    if {abs($dx) + abs($dy) <= $far_limit * $dbu} continue
+    foreach cell [concat [list $inst] $dummies] {
+      lassign [$cell getLocation] x y
+      $cell setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    }
+    dict set moved [$inst getName] 1
+  }
+}
+puts "leaf tree buffers moved to their loads: [dict size $moved]"
 set_propagated_clock [all_clocks]
 set_trunk_wire_rc
 
