@@ -592,7 +592,11 @@ sinks, fed from the nearest node, and a group more than 80 um from its node
 gets a repeater halfway. ``clock_tree_synthesis -clk_nets`` then builds a
 leaf tree under every tap (``BUFx4``, ``BUFx8``, ``BUFx12f``) and leaves the
 trunk alone. The taps are ``BUFx16f`` because the tree builder skips a net
-whose driver is one of its own buffers.
+whose driver is one of its own buffers. The builder left some leaf trees'
+buffers far from their registers (all eight of group 1L's in the south strip,
+50 to 56 um away, which gave 68.7 ps of clock slew at TT in top route 8), so
+each buffer of a leaf tree that stands more than 10 um from the centre of its
+loads is moved there with its dummy loads before the balance (top power 1).
 
 Balance
 -------
@@ -668,10 +672,14 @@ The top builds rails in its own rows, M5 straps at 2.7 um, and M6
 straps at 5.4 um with VDD and VSS half a pitch apart, so that the M8 straps
 above them can be 1.6 um wide. M9 straps are 2 um wide, three of a net in a
 group, VDD and VSS groups 10 um apart, and are the top's supply pins, where the
-bumps land. Over each partition an instance grid lays 0.288 um M8 straps directly above the
+bumps land. Over each partition 0.288 um M8 straps lie directly above the
 partition's M6 pins, joined by stacked vias through M7, and a 2 um M8 strap
 in every gap between two pin pairs, VDD and VSS in turn. Pitch, offset and
-net order come from the partition's own pins. The sensor's VDDS and VSS pins
+net order come from the partition's own pins. Over the safety partition they
+belong to its instance grid. Over a slice they belong to the core grid and
+run on across both columns to the core's edges, so that the columns beside
+the slices draw from the slices' straps and the M9 straps over them (top
+power 1). The top's own 1.6 um M8 pairs stay out of the slice bands. The sensor's VDDS and VSS pins
 run upright on M7. An instance grid crosses them with M8 straps of VDDS and
 VSS, and the core's M9 straps that pass over the sensor join its VSS to the
 core's. VDDS also has a 0.8 um M9 strap on the sensor's centre line, under its
@@ -836,7 +844,9 @@ where sign-off read 1.86% and 2.33%. The columns stay the worst places
 because their M8 straps do not meet the partitions' M8 straps, so the net
 whose M9 strap does not straddle the partition's edge (VSS in the east
 column, VDD in the west) reaches its column only through the channels and
-strips.
+strips. The slices' M8 straps now cross the columns, and sign-off's ir check
+on top route 8's final database with that grid read 0.82% on VDD and 0.84%
+on VSS, where top route 8 read 2.11% and 2.58% (top power 1).
 
 Scan flops
 ==========
@@ -1280,6 +1290,11 @@ extraction of that level's routed database. ``make layer-rc``
 every net against its guide length on each layer, with a resistance for each
 pin, and prints the table that ``flow/common.tcl`` holds. The figures must
 be fitted again when a level's routing density changes much (correlation 1).
+The top's were fitted again on top route 8, once M7 over the partitions had
+its own track count, and M7 rose from 0.128 to 0.192 fF/um (top power 1).
+That table is not in the flow yet. It lives in ``flow/common.tcl``, which every
+level's stages hash, so taking it in reruns the partitions as well, and it
+waits for their next rebuild.
 
 ``make correlation-check`` reads each level's ``grt.odb`` with these
 figures, estimates its parasitics as the stage does and compares the setup
@@ -1411,7 +1426,10 @@ buffer and its output net the same name, and a Verilog netlist cannot declare bo
 top route 5). The top's GDS stream reads each partition's ``final.gds`` with its own via cells
 renamed after the partition, keeps the kit's cells and the SRAM and sensor black boxes by name,
 and puts the partition's cell in place of the DEF's empty one; the top's GDS stamp counts the
-partitions' files. A GDS stream carries the time it was written, so streaming a partition again
+partitions' files. The SRAMs stay empty at every level. Sign-off draws a black box's LEF pins
+only where the database places it, so at the top the SRAMs nested in the safety partition are
+judged empty, and the SRAM grids' 0.096 um tall via pads on M4 stand alone there (1,546 M4.W.3
+markers in top route 8, see the pending row). A GDS stream carries the time it was written, so streaming a partition again
 gives a file that its earlier sign-off runs have not judged.
 
 The routing thread count is pinned for each level in the same way. The
