@@ -355,11 +355,26 @@ all on M3, stays on its rows. With the frozen slices the die is 290.088 x 309.96
 
 M1 to M6 are blocked over the sensor and its halo. The sensor's 41 signal pins lie on M4 at its
 west edge, and the floorplan finds them by query and leaves each one an M4 lane from the halo's
-edge to the pin, as wide as its wire and the layer's spacing on either side. Everything else on M4
-is blocked too. A net therefore reaches a sensor pin only along its own lane and climbs outside
-the halo. With the whole west strip open on M4 (top route 5), foreign nets ran in it and some
-nets climbed to M7 inside the halo through the M5 and M6 blockages, which left 13 nets on the
-keep-out check and the router's shorts at the sensor's west edge.
+edge to the pin. Everything else on M4 is blocked too. A net therefore reaches a sensor pin only
+along its own lane and climbs outside the halo. With the whole west strip open on M4 (top route
+5), foreign nets ran in it and some nets climbed to M7 inside the halo through the M5 and M6
+blockages, which left 13 nets on the keep-out check and the router's shorts at the sensor's west
+edge. The technology LEF sets ``USEMINSPACING OBS OFF``, so the router spaces a wire from the
+blockage by the blockage's own width, and M4's spacing table asks 72 nm beside a shape wider than
+25 nm. Each lane is therefore the pin's 24 nm with 72 nm on either side (168 nm). Lanes with only
+the layer's 24 nm spacing left M4 spacing markers at every output pin in top route 8.
+
+Every sensor pin is driven or read by a buffer just west of the halo, level with the pin, so that
+only that buffer's short wire runs in the lane. The floorplan places the data buffers, and the
+placement stage keeps them fixed and keeps repair off them and their lane nets. The clock tree
+stage gives ``ring_clk`` and ``sns_clk`` their own buffers there. In top route 8 the configuration
+inputs came from wire buffers in the channel above the safety partition, 116 um south, and
+dropped from M7 to their pins inside the halo.
+
+M7 is blocked along the inside of every partition's west and east edges, 1 um wide. A vertical
+M7 wire there can only come down onto the partition's own M6, and in top route 8 the router did
+so at slice 0's west pins and at the safety partition's east edge, where a global-route gcell
+(0.57 um) straddled the edge.
 
 No cell is placed within 4 um of the safety partition's north-east corner, where the channel above
 it meets the rows beside it. In top route 5, 76 of the 118 router markers and the LVS shorts lay
@@ -369,7 +384,7 @@ Cells placed by the floorplan
 -----------------------------
 
 The top floorplan places a few cells itself, FIRM through global placement, and the placement
-hook releases them before its own repair. Rows are cut at the macros before any of these cells
+hook releases them before its own repair, all but the sensor's pin buffers. Rows are cut at the macros before any of these cells
 go down, since the row cutter leaves a row whole when something stands on it. Each cell keeps a
 site clear of every tap column (taps stand every 24.948 um from each row's start) and of the row
 ends, because tapcell skips a place that is taken. In top route 5 the feedthrough flops stood
@@ -391,9 +406,9 @@ on a tap column of the north strip and left 17 cells more than 30 um from a tap.
    * - feedthrough repeaters (BUFx6f)
      - 288
      - the middle band's eight lowest rows under the feedthrough band, bit order, 0.972 um apart
-   * - sensor output buffers (BUFx4f)
-     - 21
-     - just west of the halo, level with each output pin
+   * - sensor output and input buffers (BUFx4f)
+     - 21 and 18
+     - just west of the halo, level with each signal pin, kept fixed through repair
    * - safety partition output buffers (BUFx6f)
      - 82 (``test_lane``, ``fault_status``, ``fault_alarm``)
      - the rows nearest each pin, in the channel above or the south strip below
@@ -519,6 +534,15 @@ within 10 by 2 um first. Those inputs now come from the slice's second
 register stage and keep 234.375 ps inside the partition (specification,
 Partition timing budgets), which leaves hold repair room for one or two
 plain buffers.
+
+The top's tree stage still repairs the paths from its input ports with the
+delay cells, since its hook redefines ``repair_hold_with_delay_cells``. The
+boundary registers' clocks arrive about 100 ps after the register that the
+port delays count from, so after the tree 1,618 port paths missed hold by up
+to 109 ps, and the global route stage's plain-buffer pass was still in its
+first iteration over them after 25 minutes (top route 9). With the delay
+cells the tree stage added 2,103 hold buffers and ended with hold met at SS
+and FF.
 
 The global route stage ends with hold repair too. Its second setup pass keeps
 every buffer (``-skip_buffer_removal``), and a last pass with plain buffers

@@ -34,6 +34,17 @@ proc set_trunk_wire_rc {} {
   set_wire_rc -clock {*}$values
 }
 
+# Hold from the top's input ports is repaired in this stage with the delay cells, as the other
+# paths are. The boundary registers' clocks arrive about 100 ps after the register that the port
+# delays count from, so 1,618 port paths missed hold by up to 109 ps after the tree, and the
+# global route stage's plain-buffer pass was still in its first iteration over them after
+# 25 minutes.
+proc repair_hold_with_delay_cells {args} {
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold {*}$args
+  set_dont_use $::dont_use
+}
+
 # Partitions' insertion delay, midway between the earliest and latest register arrival that each
 # view states for its clk pin
 set insertion [dict create]
@@ -177,6 +188,16 @@ proc nearest_site {x y} {
   return $best
 }
 
+# The sensor's pins are reached only on their M4 lanes through the west strip of its halo, so a
+# clock buffer for one stands west of the halo at the pin's height, a little west of the data
+# pins' buffers. The nearest row site was south of the halo, and the ring clock's wire then
+# climbed through the closed M5 and M6 to the pin (top route 8).
+proc sensor_pin_site {cell y} {
+  set width [expr {[[[ord::get_db] findMaster $cell] getWidth] / double($::dbu)}]
+  set halo_west [expr {([$::sensor_box xMin] - $::sensor_margin) / double($::dbu)}]
+  return [list [expr {$halo_west - 3.0 - $width}] $y]
+}
+
 # Node that feeds a partition pin: the one that reaches it soonest, counting trunk wire from the
 # root and 50 um for each buffer on the way. The pins are to be early, and on M7 a wire over a
 # partition runs straight.
@@ -267,10 +288,15 @@ proc build_clock {clock offset} {
   foreach sink $partition_pins {
     lassign $sink pin x y
     set site [nearest_site $x $y]
+    set shift $offset
+    if {[get_property [$pin instance] ref_name] eq "vt_monitor"} {
+      set site [sensor_pin_site $trunk_cell $y]
+      set shift 0.0
+    }
     set node [pin_node {*}$site]
     set name [get_full_name [$pin instance]]
     set driver [insert_buffer -net $clock -load_pins [list $pin] -buffer_cell $trunk_cell \
-      -location [list [expr {[lindex $site 0] + $offset}] [lindex $site 1]] -buffer_name ${clock}_pin_$name \
+      -location [list [expr {[lindex $site 0] + $shift}] [lindex $site 1]] -buffer_name ${clock}_pin_$name \
       -net_name ${clock}_pin_net_$name]
     dict set drivers [get_full_name $pin] $driver
     dict lappend node_loads $node [first_load $driver]
@@ -327,9 +353,13 @@ lassign [build_clock clk 0.0] drivers groups taps leaf_nets
 lassign [build_clock ring_clk 6.0] ring_drivers ring_groups ring_taps ring_leaf_nets
 set tree_nets [concat [dict values $leaf_nets] [dict values $ring_leaf_nets]]
 
-# The sensor's clock has a single sink, which the tree builder leaves alone. It gets a repeater
-# at every trunk node up to the sensor instead.
+# The sensor's clock has a single sink, which the tree builder leaves alone. It gets a buffer
+# west of the halo at its pin and a repeater at every trunk node up to the sensor instead.
 set loads [get_pins -of_objects [get_nets sns_clk] -filter "direction == input"]
+set pin_box [[sta::sta_to_db_pin [lindex $loads 0]] getBBox]
+set loads [first_load [insert_buffer -load_pins $loads -buffer_cell $tap_cell \
+  -location [sensor_pin_site $tap_cell [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]] \
+  -buffer_name sns_clk_pin -net_name sns_clk_pin_net]]
 foreach node [lsort -real -decreasing -index 1 $nodes] {
   lassign $node x y
   if {$y * $dbu > [$sensor_box yMax]} continue

@@ -106,12 +106,18 @@ odb::dbBox_create $sensor -$halo -$halo $halo $halo
 cut_rows -endcap_master TAPCELL_ASAP7_75t_R
 
 # No signal routing over the sensor and its halo below M7. The sensor's signal pins lie on M4 at its
-# west edge, and each keeps one M4 lane from the halo's edge to the pin, with the layer's spacing on
-# either side of its wire. M4 is closed everywhere else. With the whole west strip of the halo
-# open on M4 (top route 5), 13 nets ran in it or climbed to M7 inside it, through the M5 and M6
-# blockages, which the router then reported as shorts.
+# west edge, and each keeps one M4 lane from the halo's edge to the pin. M4 is closed everywhere
+# else. With the whole west strip of the halo open on M4 (top route 5), 13 nets ran in it or
+# climbed to M7 inside it, through the M5 and M6 blockages, which the router then reported as
+# shorts.
+# The technology LEF sets USEMINSPACING OBS OFF, so the router spaces a wire from an obstruction
+# by the obstruction's drawn width, and M4's spacing table asks 72 nm beside any shape wider than
+# 25 nm. Each lane therefore keeps that spacing on either side of its wire. Lanes with the
+# layer's 24 nm spacing and half a wire left M4 spacing markers at every output pin in top route 8.
 set tech [ord::get_db_tech]
 set m4 [$tech findLayer M4]
+set lane_margin [$m4 findV55Spacing [expr {10 * [$m4 getWidth]}] [expr {round($sensor_halo * $dbu)}]]
+puts [format "sensor lanes: %.3f um of M4 on either side of each pin" [expr {$lane_margin / double($dbu)}]]
 set keep_out [list [expr {round(($sensor_x - $sensor_halo) * $dbu)}] [expr {round(($sensor_y - $sensor_halo) * $dbu)}] \
   [expr {round(($sensor_x + $sensor_width + $sensor_halo) * $dbu)}] [expr {round(($sensor_y + $sensor_height + $sensor_halo) * $dbu)}]]
 foreach layer {M1 M2 M3 M5 M6} {
@@ -120,7 +126,6 @@ foreach layer {M1 M2 M3 M5 M6} {
 lassign $keep_out x0 y0 x1 y1
 set body_y0 [expr {round($sensor_y * $dbu)}]
 set body_y1 [expr {round(($sensor_y + $sensor_height) * $dbu)}]
-set lane_margin [expr {[$m4 getSpacing] + [$m4 getWidth] / 2}]
 set lanes {}
 set pins_east [expr {round($sensor_x * $dbu)}]
 foreach iterm [$sensor getITerms] {
@@ -355,6 +360,23 @@ foreach iterm [$sensor getITerms] {
 }
 puts "sensor outputs buffered west of the halo: $buffered"
 
+# Sensor inputs get the same buffers, each driving only its lane. The configuration registers
+# stand by the ring node in the south strip, and in top route 8 the last buffer on the way was a
+# wire buffer that legalization had put in the channel above the safety partition, the last
+# rows before slices 3 and 2. Those nets came down from M7 at the pins, inside the halo, through
+# the closed M5 and M6. The two clock inputs get their buffers from the tree stage.
+set buffered 0
+foreach iterm [$sensor getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+  lassign [iterm_xy $iterm] pin_x pin_y
+  set master BUFx4f_ASAP7_75t_R
+  set width [expr {[[$db findMaster $master] getWidth] / double($dbu)}]
+  split_net $net [list $iterm] $master sensor_in_[incr buffered] \
+    [expr {$sensor_x - $sensor_halo - 1.0 - $width}] $pin_y 1.0
+}
+puts "sensor inputs buffered west of the halo: $buffered"
+
 # Safety partition outputs that cross the die get a buffer in the row next to their pin. The test
 # lanes to the feeds of slices 0 and 1 run about 250 um, and the partition's own driver took
 # 420 ps into the first repair buffer, placed far from the pin (top route 5).
@@ -440,6 +462,20 @@ foreach inst [concat $slices $safety] {
   set margin [expr {round($gap * $dbu)}]
   odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $margin}] \
     [$box xMax] [expr {[$box yMax] + $margin}]
+}
+
+# M7 is closed along the inside of every partition's west and east edges. A vertical M7 wire
+# there could only come down onto the partition's own M6, and in top route 8 the router did so at
+# slice 0's west pins and the safety partition's east edge, where its global-route gcell (0.57 um)
+# straddled the edge: 8 V6 and M6 shorts to the partitions' VSS straps. The strips are 1 um wide,
+# so that no gcell at an edge holds an M7 track over the partition, and the router's wide-metal
+# spacing keeps the last track outside clear of the partition's M6 as well.
+set m7 [$tech findLayer M7]
+set edge_strip [expr {round(1.0 * $dbu)}]
+foreach inst [concat $slices $safety] {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [expr {[$box xMin] + $edge_strip}] [$box yMax]
+  odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $edge_strip}] [$box yMin] [$box xMax] [$box yMax]
 }
 
 # The channel above the safety partition is 6 um wide, so six full rows run through it, and in

@@ -9,14 +9,29 @@ set_dont_use $dont_use
 # The floorplan fixed the feedthrough flops and the buffers that it placed itself. They are
 # released here, so that later legalization can make room beside them for clock and repair
 # buffers. The taps stay fixed.
+# The sensor's pin buffers stay fixed and are kept from repair with their lane nets, so that no
+# later stage moves, removes or buffers the wire between a buffer and its pin in the halo.
 set released 0
+set kept 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$inst getPlacementStatus] ne "FIRM" || [$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  if {[regexp {^sensor_(in|out)_[0-9]+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq "vt_monitor"} { $net setDoNotTouch 1 }
+      }
+    }
+    incr kept
+    continue
+  }
   $inst setPlacementStatus PLACED
   incr released
 }
-puts "cells placed by the floorplan released: $released"
+puts "cells placed by the floorplan released: $released, sensor pin buffers kept: $kept"
 
 # Synthesis maps every constant to one tie cell of each kind, whose nets then span the die (the
 # slices' slice_id pins and the reset synchronizers' inputs had 1.1 to 1.2 ns of slew in top route
