@@ -468,8 +468,9 @@ foreach inst [concat $slices $safety] {
 # there could only come down onto the partition's own M6, and in top route 8 the router did so at
 # slice 0's west pins and the safety partition's east edge, where its global-route gcell (0.57 um)
 # straddled the edge: 8 V6 and M6 shorts to the partitions' VSS straps. The strips are 1 um wide,
-# so that no gcell at an edge holds an M7 track over the partition, and the router's wide-metal
-# spacing keeps the last track outside clear of the partition's M6 as well.
+# so that no gcell at an edge holds an M7 track over the partition. The wide-metal spacing keeps
+# the nearest open track 88 nm outside the edge, which leaves a via there 61 nm from the
+# partition's M6 at the worst track phase, 11 nm short of M6's own 72 nm.
 set m7 [$tech findLayer M7]
 set edge_strip [expr {round(1.0 * $dbu)}]
 foreach inst [concat $slices $safety] {
