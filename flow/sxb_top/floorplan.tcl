@@ -468,15 +468,19 @@ foreach inst [concat $slices $safety] {
 # there could only come down onto the partition's own M6, and in top route 8 the router did so at
 # slice 0's west pins and the safety partition's east edge, where its global-route gcell (0.57 um)
 # straddled the edge: 8 V6 and M6 shorts to the partitions' VSS straps. The strips are 1 um wide,
-# so that no gcell at an edge holds an M7 track over the partition. The wide-metal spacing keeps
-# the nearest open track 88 nm outside the edge, which leaves a via there 61 nm from the
-# partition's M6 at the worst track phase, 11 nm short of M6's own 72 nm.
+# so that no gcell at an edge holds an M7 track over the partition. Starting at the edge, the
+# wide-metal spacing kept the nearest open track 88 nm outside it, which left a via there 61 nm
+# from the partition's M6 at the worst track phase, 11 nm short of M6's own 72 nm, so each strip
+# starts 20 nm outside the edge.
 set m7 [$tech findLayer M7]
 set edge_strip [expr {round(1.0 * $dbu)}]
+set edge_clearance [expr {round(0.020 * $dbu)}]
 foreach inst [concat $slices $safety] {
   set box [$inst getBBox]
-  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [expr {[$box xMin] + $edge_strip}] [$box yMax]
-  odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $edge_strip}] [$box yMin] [$box xMax] [$box yMax]
+  odb::dbObstruction_create $block $m7 [expr {[$box xMin] - $edge_clearance}] [$box yMin] \
+    [expr {[$box xMin] + $edge_strip}] [$box yMax]
+  odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $edge_strip}] [$box yMin] \
+    [expr {[$box xMax] + $edge_clearance}] [$box yMax]
 }
 
 # The channel above the safety partition is 6 um wide, so six full rows run through it, and in

@@ -24,6 +24,20 @@ set_global_routing_layer_adjustment M7 -1.0
 # resistance is up to 1.7 times M7's, and the registers balanced within 22.8 ps at the clock tree
 # stage spread over 190.9 ps on global-route parasitics.
 
+# The router counts about three M4 tracks in each of the sensor's 168 nm pin lanes, and nothing
+# for a via through the closed M5 and M6 of the halo, so in top route 9 ten nets that cross the
+# middle band came down from M7 into the lanes' gcells inside the halo and left M5 and M6 shorts
+# there. Over the halo's west strip M4 counts one track a lane, which the sensor's own net takes.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "vt_monitor"} { set sensor $inst }
+}
+set sensor_box [$sensor getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set halo_strip [list [expr {([$sensor_box xMin] / double($dbu)) - 4.0}] [expr {[$sensor_box yMin] / double($dbu)}] \
+  [expr {([$sensor_box xMin] / double($dbu)) + 0.5}] [expr {[$sensor_box yMax] / double($dbu)}]]
+set_global_routing_region_adjustment $halo_strip -layer M4 -adjustment 0.67
+puts [format "sensor lanes: M4 over %.3f %.3f %.3f %.3f counts a third of its tracks" {*}$halo_strip]
+
 # The common 10% reserve on M2 to M5 keeps room for cell pin access. At the top, M4 and M5 reach
 # no cell pin, and the channel between the safety partition and slice 3 and the south strip
 # carry the ring, compare and port nets along M4: with the reserve, top route 3 overflowed there
