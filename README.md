@@ -4,7 +4,7 @@ Coupeville-SXB is the request crossbar of an ASIL-D safety fabric, built in ASAP
 
 ![Routed die of top route 8, drawn from its merged GDS by flow/die_image.py: the four slice partitions and the safety partition outlined in blue, its seven SRAMs in red, the sensor in orange in the middle band, signal wiring M2 to M6 in grey and M7 in green](runs/img/sxb_top_route8_die.png)
 
-The picture was drawn by `flow/die_image.py` from the final GDS of top route 8, which carries slice route 5 and safety route 7. The design is **not signed off**. Every level has been routed to GDS and has had a full `signoff run` on the current flow (slice ECO 1, safety route 9, top route 8), and the misses are listed under Status below and in `tb/pending`.
+The picture was drawn by `flow/die_image.py` from the final GDS of top route 8, which carries slice route 5 and safety route 7. The design is **not signed off**. The safety partition signed off in safety route 10 (SIGNOFF PASS). Slice route 6 and top route 10 are the latest runs of the other levels, and their records say what was and was not judged. The top's DRC item is open as a limit of the `signoff` command (its `tb/pending` row starts with 'tool:'): sign-off judges the SRAMs nested in the safety partition's GDS as empty at the top, so the partition's SRAM-grid via pads stand alone there. No check of the project's own stands in for it yet. Every level has been routed to GDS and has had a full `signoff run` on the current flow (slice ECO 1, safety route 9, top route 8), and the misses are listed under Status below and in `tb/pending`.
 
 ## Targets and results
 
