@@ -89,11 +89,16 @@ router's documented workaround does it, is not written yet.
 Sign-off
 --------
 
-A full ``signoff run --record`` was started on this run's final database.
-Its result is not in this record: the run had not ended when this record was
-written, and the session's time was up. The ``sxb_slice:ir`` pending row was
-taken out before it, on the strength of the grid test of slice placement 5
-(0.446% on VSS), so an unmet drop shows as a failure of that check.
+A full ``signoff run --record`` on this run's final database ended::
+
+   SIGNOFF OPEN sxb_slice (not signed off): 26 passed; open: slack
+
+Setup misses by 14.2 ps at SS (71 of 21,850 endpoints, 0.445 ns in all), from
+``u_primary/beat_select[178]`` to ``u_primary/g_buffer[2].u_buffer.count[2]``,
+and the ``cmp_syndrome[11]`` output budget by 1.4 ps. Hold passes, with the
+compare outputs' new 15 ps minimum. The static drop passes on the new grid,
+so the ``sxb_slice:ir`` row is gone for good, and DRC, LVS, clocks,
+electrical and mutants pass.
 
 What is open
 ------------
