@@ -28,19 +28,7 @@ foreach name $corners {
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 
-# Slack and electrical misses at every corner
-proc timing_summary {label} {
-  puts "$label: slew misses [sta::max_slew_violation_count], capacitance misses\
-    [sta::max_capacitance_violation_count]"
-  report_tns -max -digits 1
-  report_tns -min -digits 1
-  foreach name $::corners {
-    puts "$label, setup and hold at $name"
-    set scene [expr {[llength $::corners] > 1 ? [list -scenes $name] : {}}]
-    report_checks -path_delay max {*}$scene -format slack_only -digits 1
-    report_checks -path_delay min {*}$scene -format slack_only -digits 1
-  }
-}
+source flow/eco_summary.tcl
 timing_summary "before"
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
@@ -213,24 +201,41 @@ foreach net [$block getNets] {
   incr rules_cleared
 }
 puts "non-default rules taken off unchanged nets: $rules_cleared"
+# The detailed route runs in fresh sessions (flow/eco_route.tcl) on the database written here. Its
+# pin access can stop on a pin of a cell that repair did not touch (DRT-1231, at two D pins of
+# the slice's buffer entry registers in slice route 6), and a second detailed_route in the same
+# session starts from the first one's state: in slice route 6 it began with the 1,271 markers
+# of the stopped attempt and ended with them. Each attempt therefore reads the database again,
+# destroys the wires of the nets on every pin that an earlier attempt named, and routes.
 if {[dict size $touched]} {
-  set_thread_count $::env(ROUTE_THREADS)
-  set start [clock seconds]
-  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 10 -verbose 1
-  puts "detailed route: [expr {[clock seconds] - $start}] s"
-  set_thread_count $::env(THREADS)
-} else {
-  puts "eco: nothing to repair or route, the routed database is written unchanged"
-  file delete -force $build/eco_drc.rpt
+  write_db $build/eco_groute.odb
+  set no_access $build/eco_no_access.txt
+  file delete -force $no_access $build/eco.odb
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    puts "eco detailed route, attempt $attempt (log eco_route_$attempt.log)"
+    set status [catch {exec env ECO_ATTEMPT=$attempt openroad -no_init -exit flow/eco_route.tcl \
+      > $build/eco_route_$attempt.log 2>@1} message]
+    if {!$status && [file exists $build/eco.odb]} break
+    if {![file exists $no_access]} {
+      error "eco: detailed route attempt $attempt failed without a pin to clear: $message"
+    }
+    puts "attempt $attempt stopped at pins without access point: [exec cat $no_access]"
+  }
+  if {![file exists $build/eco.odb]} { error "eco: detailed route failed in 3 attempts" }
+  puts [exec grep -h "^after\|^eco route\|^detailed route\|^antenna\|^Design area\|slack\|tns" \
+    $build/eco_route_[expr {min($attempt, 3)}].log]
+  puts "eco stage: [expr {[clock seconds] - $stage_start}] s"
+  exit
 }
+puts "eco: nothing to repair or route, the routed database is written unchanged"
+file delete -force $build/eco_drc.rpt
 set antennas [check_antennas]
 puts "antenna violations: $antennas"
 report_design_area
 
 write_db $build/eco.odb
 
-# Slack after the change, on the new routing extracted in this session now that the database is
-# written
+# Slack after the change, extracted in this session now that the database is written
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco.spef
 foreach name $corners {
