@@ -222,8 +222,8 @@ if {[dict size $touched]} {
     puts "attempt $attempt stopped at pins without access point: [exec cat $no_access]"
   }
   if {![file exists $build/eco.odb]} { error "eco: detailed route failed in 3 attempts" }
-  puts [exec grep -h "^after\|^eco route\|^detailed route\|^antenna\|^Design area\|slack\|tns" \
-    $build/eco_route_[expr {min($attempt, 3)}].log]
+  puts [exec grep -E {^(after|eco route|detailed route|antenna|Design area|tns|clk |ring_clk |path delay)} \
+    $build/eco_route_$attempt.log]
   puts "eco stage: [expr {[clock seconds] - $stage_start}] s"
   exit
 }
