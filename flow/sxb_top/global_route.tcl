@@ -59,6 +59,7 @@ proc global_route {args} {
   global_route_stage {*}$args
   if {"-start_incremental" ni $args} {
     puts "M8 guides taken out: [strip_top_layer_guides]"
+    puts "sensor lane nets given straight M4 guides: [sensor_lane_guides]"
   }
 }
 
@@ -78,6 +79,82 @@ proc strip_top_layer_guides {} {
     }
   }
   return $removed
+}
+
+# Each of the sensor's pin nets runs from its buffer west of the halo to its pin, and inside the
+# halo it can only follow its own M4 lane. The global router sees the lanes as gcell capacity: a
+# gcell row is 0.57 um tall against the lanes' 0.384 um pitch, so a row holds one lane or two, and
+# it charges nothing for a via through the closed M5 and M6. In top route 10, 28 of the 41 nets
+# changed gcell row on M7 inside the halo or dropped onto their pin from M7, and the detailed
+# router followed them into 54 M5 and M6 shorts and one M4 short between neighbouring lanes. The
+# clock pin nets cannot take M4 at all in global routing, since clocks keep to M6 and up.
+# Each net's guides are therefore replaced by its buffer's gcell column from M1 to M4 and the
+# pin's gcell row on M4 from that column to the pin.
+proc sensor_lane_guides {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set die [$block getDieArea]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vt_monitor"} { set sensor $inst }
+  }
+
+  set lanes 0
+  foreach iterm [$sensor getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set others {}
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} { lappend others $other }
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[llength $others] != 1 || [llength [$net getBTerms]]} {
+      error "sensor pin $pin: net [$net getName] has [llength $others] cell pins and [llength [$net getBTerms]] ports besides the sensor, expected one buffer"
+    }
+    set pin_box [$iterm getBBox]
+    set buffer_box [[lindex $others 0] getBBox]
+    set pin_column [gcell_index $grid_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set pin_row [gcell_index $grid_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set buffer_column [gcell_index $grid_x [expr {([$buffer_box xMin] + [$buffer_box xMax]) / 2}]]
+    set buffer_row [gcell_index $grid_y [expr {([$buffer_box yMin] + [$buffer_box yMax]) / 2}]]
+    if {$buffer_column >= $pin_column} {
+      error "sensor pin $pin: buffer [[[lindex $others 0] getInst] getName] is not west of the pin's gcell"
+    }
+
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set low_row [expr {min($buffer_row, $pin_row)}]
+    set high_row [expr {max($buffer_row, $pin_row)}]
+    set column [gcell_rect $grid_x $grid_y $die $buffer_column $low_row $buffer_column $high_row]
+    set buffer_cell [gcell_rect $grid_x $grid_y $die $buffer_column $buffer_row $buffer_column $buffer_row]
+    set lane [gcell_rect $grid_x $grid_y $die $buffer_column $pin_row $pin_column $pin_row]
+    set guide [odb::dbGuide_create $net [$tech findLayer M1] [$tech findLayer M2] $buffer_cell 0]
+    $guide setIsConnectedToTerm 1
+    foreach {layer via} {M2 M3 M3 M4 M4 M4} {
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $column 0
+    }
+    set guide [odb::dbGuide_create $net [$tech findLayer M4] [$tech findLayer M4] $lane 0]
+    $guide setIsConnectedToTerm 1
+    incr lanes
+  }
+  return $lanes
+}
+proc gcell_index {grid value} {
+  set index 0
+  while {$index + 1 < [llength $grid] && [lindex $grid [expr {$index + 1}]] <= $value} {
+    incr index
+  }
+  return $index
+}
+proc gcell_edge {grid index limit} {
+  return [expr {$index < [llength $grid] ? [lindex $grid $index] : $limit}]
+}
+proc gcell_rect {grid_x grid_y die column0 row0 column1 row1} {
+  return [odb::new_Rect [lindex $grid_x $column0] [lindex $grid_y $row0] \
+    [gcell_edge $grid_x [expr {$column1 + 1}] [$die xMax]] [gcell_edge $grid_y [expr {$row1 + 1}] [$die yMax]]]
 }
 
 # Arrivals per register group and partition pin on global-route parasitics, after the stage's own
