@@ -27,7 +27,9 @@ set_global_routing_layer_adjustment M7 -1.0
 # The router counts about three M4 tracks in each of the sensor's 168 nm pin lanes, and nothing
 # for a via through the closed M5 and M6 of the halo, so in top route 9 ten nets that cross the
 # middle band came down from M7 into the lanes' gcells inside the halo and left M5 and M6 shorts
-# there. Over the halo's west strip M4 counts one track a lane, which the sensor's own net takes.
+# there. M4 over the halo's west strip is closed to the global router, since the sensor's own nets
+# get their guides along their lanes after it. At a third of its tracks there, a feedthrough net
+# still came down from M7 into a lane's gcell inside the halo on top route 10's global route.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "vt_monitor"} { set sensor $inst }
 }
@@ -35,8 +37,8 @@ set sensor_box [$sensor getBBox]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set halo_strip [list [expr {([$sensor_box xMin] / double($dbu)) - 4.0}] [expr {[$sensor_box yMin] / double($dbu)}] \
   [expr {([$sensor_box xMin] / double($dbu)) + 0.5}] [expr {[$sensor_box yMax] / double($dbu)}]]
-set_global_routing_region_adjustment $halo_strip -layer M4 -adjustment 0.67
-puts [format "sensor lanes: M4 over %.3f %.3f %.3f %.3f counts a third of its tracks" {*}$halo_strip]
+set_global_routing_region_adjustment $halo_strip -layer M4 -adjustment 1.0
+puts [format "sensor lanes: M4 over %.3f %.3f %.3f %.3f closed to global routing" {*}$halo_strip]
 
 # The common 10% reserve on M2 to M5 keeps room for cell pin access. At the top, M4 and M5 reach
 # no cell pin, and the channel between the safety partition and slice 3 and the south strip
