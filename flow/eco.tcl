@@ -61,9 +61,13 @@ foreach net [$block getNets] {
 # The setup pass keeps every buffer: in safety route 9 it took one out of a compare input's path,
 # which undoes a hold fix there, and the incremental global route then stopped with GRT-0703 on
 # the merged net.
+# The slice's setup margin covers what its rerouted nets lose against their placement estimates:
+# the stage's repair reached +5.2 ps on its own figures in slice route 6 and signed off at -1.2 ps
+# once routed (slice ECO 1: +0.6 ps and -6.6 ps).
+set setup_margin [dict get {sxb_slice 12 sxb_safety 5 sxb_top 5} $level]
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -repair_tns 100 -max_iterations 30
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -repair_tns 100 -max_iterations 30
 repair_hold_with_delay_cells -hold_margin 5 -max_buffer_percent 5
 repair_timing -hold -setup_margin 10 -hold_margin 5 -max_buffer_percent 5
 if {[llength [$block getGroups]]} {
