@@ -199,6 +199,45 @@ foreach partition {sxb_slice sxb_safety} {
         -number_of_straps $count -nets $net
     }
   }
+
+  # Edge straps. The sign-off drop analysis draws a partition's current at the middle and at both
+  # ends of each M6 pin, and the nearest lattice strap stood up to 10 um from a pin's end, so a
+  # pair of straps lands on the pins' ends at each side. They take the place of the M7 strip that
+  # the floorplan closes inside each edge, because pdngen leaves an obstruction empty. A 0.1 um
+  # part of the strip stays closed at the edge, so that signal tracks outside keep their clearance,
+  # and pdngen drops a strap that stands nearer than that to it. At 0.416 um a strap lands 4 x 5
+  # V6 cuts on a pin, where a 0.288 um strap gets a single column of 4.
+  set edge_width 0.416
+  set edge_spacing 0.072
+  set edge_pair [expr {2 * $edge_width + $edge_spacing}]
+  set edge_keep 0.1
+  set edge_found 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} continue
+    set inst_box [$inst getBBox]
+    foreach obstruction [$block getObstructions] {
+      set strip [$obstruction getBBox]
+      if {[[$strip getTechLayer] getName] ne "M7" || [$strip yMin] != [$inst_box yMin] || [$strip yMax] != [$inst_box yMax]} continue
+      if {[$strip xMin] < [$inst_box xMin] && [$strip xMax] > [$inst_box xMin]} {
+        set edge_found 1
+        odb::dbObstruction_destroy $obstruction
+        odb::dbObstruction_create $block [$strip getTechLayer] [$strip xMin] [$strip yMin] \
+          [expr {[$inst_box xMin] + round($edge_keep * $dbu)}] [$strip yMax]
+      } elseif {[$strip xMin] < [$inst_box xMax] && [$strip xMax] > [$inst_box xMax]} {
+        odb::dbObstruction_destroy $obstruction
+        odb::dbObstruction_create $block [$strip getTechLayer] [expr {[$inst_box xMax] - round($edge_keep * $dbu)}] \
+          [$strip yMin] [$strip xMax] [$strip yMax]
+      }
+    }
+  }
+  if {$edge_found} {
+    set partition_width [expr {[$box getDX] / double($dbu)}]
+    add_pdn_stripe -grid $partition -layer M7 -width $edge_width -spacing $edge_spacing -pitch $m7_pitch \
+      -offset $edge_width -number_of_straps 1 -nets {VDD VSS}
+    add_pdn_stripe -grid $partition -layer M7 -width $edge_width -spacing $edge_spacing -pitch $m7_pitch \
+      -offset [expr {$partition_width - $edge_pair}] -number_of_straps 1 -nets {VDD VSS}
+  }
+
   if {$partition eq "sxb_safety"} {
     set nets [expr {$first eq "POWER" ? {VDD VSS} : {VSS VDD}}]
     set gap [expr {fmod($offset + ($width + $spacing + $pitch) / 2, $pitch)}]
