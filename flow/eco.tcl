@@ -1,7 +1,11 @@
 # Engineering change stage: repair on extracted parasitics, then incremental placement and routing
 source flow/common.tcl
 
-read_db $build/route.odb
+# The stage runs once on the routed database (eco) and, where a level asks for it, once more on
+# the first pass's routed result (eco2)
+set stage $::env(ECO_STAGE)
+set source [dict get {eco route eco2 eco} $stage]
+read_db $build/$source.odb
 set block [ord::get_db_block]
 read_sdc constraints/$level.func.sdc
 set_dont_use $dont_use
@@ -14,14 +18,14 @@ set stage_start [clock seconds]
 # in a session of its own and this one keeps its wires. Nets that repair changes fall back on
 # placement estimates.
 set extract_script [join [list \
-  "read_db $build/route.odb" \
+  "read_db $build/$source.odb" \
   "extract_parasitics -ext_model_file $platform/rcx_patterns.rules" \
-  "write_spef $build/eco_route.spef" \
+  "write_spef $build/${stage}_route.spef" \
   exit] \n]
-exec openroad -no_init << $extract_script > $build/eco_extract.log 2>@1
+exec openroad -no_init << $extract_script > $build/${stage}_extract.log 2>@1
 estimate_parasitics -placement
 foreach name $corners {
-  read_spef {*}[corner_scope $name] $build/eco_route.spef
+  read_spef {*}[corner_scope $name] $build/${stage}_route.spef
 }
 
 # Port delays count from the registers' mean arrival on the extracted parasitics
@@ -63,7 +67,8 @@ foreach net [$block getNets] {
 # the merged net.
 # The slice's setup margin covers what its rerouted nets lose against their placement estimates:
 # the stage's repair reached +5.2 ps on its own figures in slice route 6 and signed off at -1.2 ps
-# once routed (slice ECO 1: +0.6 ps and -6.6 ps).
+# once routed (slice ECO 1: +0.6 ps and -6.6 ps). With the margin at 12 ps, repair stopped at
+# +5.3 ps and the route ended at -0.4 ps, so the slice takes a second pass on that result.
 set setup_margin [dict get {sxb_slice 12 sxb_safety 5 sxb_top 5} $level]
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
@@ -167,8 +172,9 @@ foreach inst [$block getInsts] {
   }
 }
 set marked 0
-if {[file exists $build/route_drc.rpt]} {
-  set report [open $build/route_drc.rpt]
+set markers $build/[dict get {route route_drc.rpt eco eco_drc.rpt} $source]
+if {[file exists $markers]} {
+  set report [open $markers]
   foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
     if {[string match "net:*" $name]} continue
     set net [$block findNet $name]
@@ -192,7 +198,7 @@ dict for {master count} $counts { puts "  new $master: $count" }
 # routing stage. Congestion is allowed here and reported: a net taken up again for a router marker
 # at an SRAM pin found no free guide beside the M5 obstruction there and stopped the stage with
 # GRT-0116 (safety route 8), while the detailed router works such a spot out on its own.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt
 # The clock nets that are not routed again lose the tree's non-default rule. Read back from the
 # database, their tapered pin wires were held to the rule's doubled spacing, and the router found
 # 96 M1 and M2 markers at the clock buffers of a database that its own stage had left with 2. Its
@@ -212,38 +218,38 @@ puts "non-default rules taken off unchanged nets: $rules_cleared"
 # of the stopped attempt and ended with them. Each attempt therefore reads the database again,
 # destroys the wires of the nets on every pin that an earlier attempt named, and routes.
 if {[dict size $touched]} {
-  write_db $build/eco_groute.odb
-  set no_access $build/eco_no_access.txt
-  file delete -force $no_access $build/eco.odb
+  write_db $build/${stage}_groute.odb
+  set no_access $build/${stage}_no_access.txt
+  file delete -force $no_access $build/$stage.odb
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    puts "eco detailed route, attempt $attempt (log eco_route_$attempt.log)"
+    puts "eco detailed route, attempt $attempt (log ${stage}_route_$attempt.log)"
     set status [catch {exec env ECO_ATTEMPT=$attempt openroad -no_init -exit flow/eco_route.tcl \
-      > $build/eco_route_$attempt.log 2>@1} message]
-    if {!$status && [file exists $build/eco.odb]} break
+      > $build/${stage}_route_$attempt.log 2>@1} message]
+    if {!$status && [file exists $build/$stage.odb]} break
     if {![file exists $no_access]} {
       error "eco: detailed route attempt $attempt failed without a pin to clear: $message"
     }
     puts "attempt $attempt stopped at pins without access point: [exec cat $no_access]"
   }
-  if {![file exists $build/eco.odb]} { error "eco: detailed route failed in 3 attempts" }
+  if {![file exists $build/$stage.odb]} { error "eco: detailed route failed in 3 attempts" }
   puts [exec grep -E {^(after|eco route|detailed route|antenna|Design area|tns|clk |ring_clk |path delay)} \
-    $build/eco_route_$attempt.log]
+    $build/${stage}_route_$attempt.log]
   puts "eco stage: [expr {[clock seconds] - $stage_start}] s"
   exit
 }
 puts "eco: nothing to repair or route, the routed database is written unchanged"
-file delete -force $build/eco_drc.rpt
+file delete -force $build/${stage}_drc.rpt
 set antennas [check_antennas]
 puts "antenna violations: $antennas"
 report_design_area
 
-write_db $build/eco.odb
+write_db $build/$stage.odb
 
 # Slack after the change, extracted in this session now that the database is written
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
+write_spef $build/$stage.spef
 foreach name $corners {
-  read_spef {*}[corner_scope $name] $build/eco.spef
+  read_spef {*}[corner_scope $name] $build/$stage.spef
 }
 timing_summary "after"
 puts "eco stage: [expr {[clock seconds] - $stage_start}] s"

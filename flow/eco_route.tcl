@@ -6,10 +6,11 @@
 # ends without eco.odb.
 source flow/common.tcl
 
-read_db $build/eco_groute.odb
+set stage $::env(ECO_STAGE)
+read_db $build/${stage}_groute.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set no_access $build/eco_no_access.txt
+set no_access $build/${stage}_no_access.txt
 
 # Every unrouted signal net needs a guide, or the router skips it
 set unguided 0
@@ -18,7 +19,7 @@ foreach net [$block getNets] {
   if {![llength [$net getGuides]]} { incr unguided }
 }
 puts "eco route: unrouted nets without a guide: $unguided"
-if {$unguided} { error "eco route: $unguided unrouted nets have no guide in eco_groute.odb" }
+if {$unguided} { error "eco route: $unguided unrouted nets have no guide in ${stage}_groute.odb" }
 
 set pins {}
 if {[file exists $no_access]} {
@@ -42,7 +43,7 @@ puts "eco route: attempt $::env(ECO_ATTEMPT), [llength $pins] pins named earlier
 set_thread_count $::env(ROUTE_THREADS)
 set start [clock seconds]
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 10 -verbose 1} message]
+set failed [catch {detailed_route -output_drc $build/${stage}_drc.rpt -droute_end_iter 10 -verbose 1} message]
 set output [utl::teeStringEnd]
 if {$failed} {
   set named [lmap {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
@@ -61,7 +62,7 @@ set_thread_count $::env(THREADS)
 set antennas [check_antennas]
 puts "antenna violations: $antennas"
 report_design_area
-write_db $build/eco.odb
+write_db $build/$stage.odb
 
 # Slack after the change, on the new routing extracted in this session now that the database is
 # written
@@ -69,9 +70,9 @@ read_sdc constraints/$level.func.sdc
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
+write_spef $build/$stage.spef
 foreach name $corners {
-  read_spef {*}[corner_scope $name] $build/eco.spef
+  read_spef {*}[corner_scope $name] $build/$stage.spef
 }
 read_sdc constraints/$level.func.sdc
 source flow/eco_summary.tcl

@@ -31,7 +31,11 @@ route_threads = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
 ECO ?= 1
 ECO_sxb_top ?= 0
 eco_skipped = $(filter 0,$(or $(ECO_$(1)),$(ECO)))
-final_source = $(if $(call eco_skipped,$(1)),route,eco)
+# The slice takes a second ECO pass on the first pass's routed result: its last setup misses come
+# back by a few ps once the first pass's nets are routed.
+ECO_PASSES_sxb_slice ?= 2
+eco_last = $(if $(filter 2,$(ECO_PASSES_$(1))),eco2,eco)
+final_source = $(if $(call eco_skipped,$(1)),route,$(call eco_last,$(1)))
 
 export THREADS GPL_MODE
 export TMPDIR := /tmp
@@ -137,6 +141,7 @@ cts-$(1): build/$(1)/cts.odb
 grt-$(1): build/$(1)/grt.odb
 route-$(1): build/$(1)/route.odb
 eco-$(1): build/$(1)/eco.odb
+eco2-$(1): build/$(1)/eco2.odb
 final-$(1): build/$(1)/final.odb build/$(1)/final.gds
 gds-$(1): build/$(1)/final.gds
 views-$(1): build/$(1)/abstract/$(1).lef
@@ -165,7 +170,12 @@ build/$(1)/route.odb: build/$(1)/route.sha
 build/$(1)/eco.sha: build/$(1)/route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_summary.tcl constraints/$(1).func.sdc $(FLOW_SHARED) FORCE
 	$$(call stamp,THREADS=$(THREADS) ROUTE_THREADS=$(call route_threads,$(1)) CORNERS=$(HOLD_CORNERS))
 build/$(1)/eco.odb: build/$(1)/eco.sha
-	$$(call run_stage,$(1),eco,ROUTE_THREADS=$(call route_threads,$(1)) CORNERS="$(HOLD_CORNERS)" $(OPENROAD) -no_init -exit flow/eco.tcl)
+	$$(call run_stage,$(1),eco,ECO_STAGE=eco ROUTE_THREADS=$(call route_threads,$(1)) CORNERS="$(HOLD_CORNERS)" $(OPENROAD) -no_init -exit flow/eco.tcl)
+
+build/$(1)/eco2.sha: build/$(1)/eco.odb flow/eco.tcl flow/eco_route.tcl flow/eco_summary.tcl constraints/$(1).func.sdc $(FLOW_SHARED) FORCE
+	$$(call stamp,THREADS=$(THREADS) ROUTE_THREADS=$(call route_threads,$(1)) CORNERS=$(HOLD_CORNERS))
+build/$(1)/eco2.odb: build/$(1)/eco2.sha
+	$$(call run_stage,$(1),eco2,ECO_STAGE=eco2 ROUTE_THREADS=$(call route_threads,$(1)) CORNERS="$(HOLD_CORNERS)" $(OPENROAD) -no_init -exit flow/eco.tcl)
 
 # The final stage writes final.def, final.v and final.spef beside the database
 # A level's own names script (the top's) renames nets in the database that the final stage reads.
@@ -189,7 +199,7 @@ build/$(1)/final.png: build/$(1)/final.odb flow/final_image.tcl
 endef
 
 $(foreach level,$(ROUTED),$(eval $(call route_rules,$(level))))
-.PHONY: $(foreach level,$(ROUTED),cts-$(level) grt-$(level) route-$(level) eco-$(level) final-$(level) gds-$(level) \
+.PHONY: $(foreach level,$(ROUTED),cts-$(level) grt-$(level) route-$(level) eco-$(level) eco2-$(level) final-$(level) gds-$(level) \
   views-$(level) image-final-$(level) signoff-$(level))
 
 # The database that signoff's early run reads: the placed one (EARLY_STAGE) for the levels in
