@@ -34,19 +34,19 @@ sxb_slice,bench_rate_below_min_credits,0.875
 sxb_slice,bench_target_beats_per_cycle,1
 sxb_slice,bench_window_end_ns,4593
 sxb_slice,bench_window_start_ns,789
-sxb_slice,cell_area_um2,8310.34
+sxb_slice,cell_area_um2,8313.56
 sxb_slice,core_area_um2,13505.2
 sxb_slice,die_area_um2,13851
 sxb_slice,excepted_endpoints,136
 sxb_slice,exceptions,12
-sxb_slice,hold_slack_ns,0.000927
+sxb_slice,hold_slack_ns,0.006326
 sxb_slice,max_delays_ns,10.9375
 sxb_slice,period_ns,0.9375
-sxb_slice,power_mw,24.2757
-sxb_slice,setup_slack_ns,-0.014207
+sxb_slice,power_mw,24.3071
+sxb_slice,setup_slack_ns,0.010179
 sxb_slice,synth_cells,39766
 sxb_slice,timed_endpoints,44504
-sxb_slice,wire_length_um,536857
+sxb_slice,wire_length_um,536989
 sxb_top,bench_cycles,4933
 sxb_top,bench_extra_flip_latency_cycles,6
 sxb_top,bench_fault_latency_cycles,6
