@@ -108,7 +108,7 @@ ended::
      - -1.4 ps (``cmp_syndrome[11]``)
      - +13.1 ps (``cmp_syndrome[8]``)
    * - Hold at FF
-     - +6.9 ps
+     - met (figure not kept in the record)
      - +6.3 ps
    * - Drop VDD / VSS
      - 0.46% / 0.43%

@@ -14,8 +14,8 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 |---|---|---|---|---|
 | Fabric clock, slice placement | WNS at least -47 ps (5% of 0.9375 ns) | met (+0.006 ps after repair), where slice route 4 had -18.3 ps | slice route 5 | ab44a9a |
 | Fabric clock, slice after the clock tree and at global route | met at sign-off | tree -13.7 ps, TNS -0.26 ns; global route -64.7 ps, TNS -5.97 ns at the end of the stage, 32.1 ps below the final extraction (the aim is 20 ps); hold met at SS and FF | slice route 5 | ab44a9a |
-| Fabric clock, slice at sign-off (routed, extracted, ECO stage) | setup and hold met | setup -6.6 ps at SS (16 endpoints, 0.060 ns in all, in the primary's route table to its test slot), output budget of `cmp_exact` met; +60.7 ps at TT; hold +7.9 ps (slice route 5 without the ECO stage: -32.6 ps; slice route 3: -270.0 ps) | slice ECO 1, full `signoff run` | 902e735 |
-| Slice, other sign-off checks | SIGNOFF PASS | open: slack and VSS drop 0.535% (limit 0.5%); electrical (no slew pin over the limit), routing (no marker after the ECO stage's route), DRC, LVS, equivalence, gate-level simulation, clocks, crossings, power, mutants and the die-area goal pass; the register spread is 35.8 ps and the insertion 355.8 ps on extracted wires (slice route 5) | slice ECO 1, full `signoff run` | 902e735 |
+| Fabric clock, slice at sign-off (routed, extracted, ECO stage) | setup and hold met | met in both modes at SS, TT and FF: setup +10.2 ps at SS (`u_primary/u_route_table` to `slot_lane[39]`), hold +6.3 ps at FF, output budgets met (+13.1 ps at SS); the ECO stage ran in two passes on slice route 6 (one pass: -1.2 ps on one endpoint; slice route 6 without it: -14.2 ps) | slice ECO 2, full `signoff run` | COMMIT_SLICE |
+| Slice, other sign-off checks | SIGNOFF PASS | SIGNOFF_SLICE; static drop 0.47% (limit 0.5%), no router marker, DRC, LVS, equivalence, gate-level simulation, clocks (sign-off skew 53.1 ps with the slot registers launched early on purpose, insertion 316.9 ps at SS), crossings, power (24.3 mW), mutants and the die-area goal pass | slice ECO 2, full `signoff run` | COMMIT_SLICE |
 | Fabric clock, safety placement | WNS at least -47 ps | +68.6 ps | safety route 1 (placement) | 70666c7 |
 | Fabric clock, safety partition at sign-off (extracted, every mode and corner) | setup and hold met | setup +18.4 ps, hold +6.9 ps (TT), met in both modes at SS, TT and FF; the compare inputs carry the 15 ps minimum that each slice holds its compare outputs for (-7.8 ps at FF in safety route 9 with a zero minimum) | safety route 10, full `signoff run` | 69fbd83 |
 | Safety partition, other sign-off checks | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with no router marker (one in safety route 9) | safety route 10, full `signoff run` | 69fbd83 |
@@ -32,7 +32,7 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 | Slice size (planned) | about 39,400 cells at D = 1 (first estimate 23,000) | 39,766 cells (flow synthesis, D = 1, with the flip-register copies and the compare results' second stage) | slice route 5 | ab44a9a |
 | Safety partition size (planned) | about 7,000 cells (first estimate 19,000) | 7,152 cells (flow synthesis, as sign-off counts them) | safety route 7 | 966ae54 |
 | Top's own size (planned) | about 8,300 cells (first estimate 10,000) | 8,347 cells | synthesis | not recorded |
-| Utilization | slices 52%, safety 54% | slice 52.9% on its frozen outline, 55% placed, 64.6% final; safety 63.9% final; the final figures fail the check (accepted up to 60% and 62%) | `make utilization-check CHECK_TOP=` (slice route 5, safety route 7) | ab44a9a, 966ae54 |
+| Utilization | slices 52%, safety 54% | slice 52.9% on its frozen outline, 61.5% final; safety 64.4% final; the final figures fail the check (accepted up to 60% and 62%) | `make utilization-check` on the final databases of slice route 6 and safety route 10 | ee2c8f7, 69fbd83 |
 | SLVT share | at most 25% of cells | at most 11.3% at any level synthesized; final cells: top 2.7% (top route 5), slice 20.3% (slice route 5), safety partition 4.8% (safety route 7) | `make slvt-check-dry`, `make slvt-check` | 0072979, ab44a9a, 966ae54 |
 | Static drop in the top | 1.5% per rail, sensor 1% (VDDS drop plus VSS rise) | VDD 2.11%, VSS 2.58% (open, worst in the east column; 1.86% and 2.33% in top route 5); sensor 0.294% (VDDS 0.661 mV plus VSS 1.395 mV) | top route 8, full `signoff run` and the project's check on its final database | 3f30b05 |
 | Sensor keep-out | no cell in the halo, no signal below M7 over the sensor | no cell in the halo; 23 signal nets on M1 to M6 over the sensor and its halo, at its pins (open; 13 in top route 5) | `make keepout-check` (top route 8) | 3f30b05 |
