@@ -4,7 +4,7 @@ Coupeville-SXB is the request crossbar of an ASIL-D safety fabric, built in ASAP
 
 ![Routed die of top route 8, drawn from its merged GDS by flow/die_image.py: the four slice partitions and the safety partition outlined in blue, its seven SRAMs in red, the sensor in orange in the middle band, signal wiring M2 to M6 in grey and M7 in green](runs/img/sxb_top_route8_die.png)
 
-The picture was drawn by `flow/die_image.py` from the final GDS of top route 8, which carries slice route 5 and safety route 7. The design is **not signed off**. The safety partition signed off in safety route 10 (SIGNOFF PASS). Slice route 6 and top route 10 are the latest runs of the other levels, and their records say what was and was not judged. The top's DRC item is open as a limit of the `signoff` command (its `tb/pending` row starts with 'tool:'): sign-off judges the SRAMs nested in the safety partition's GDS as empty at the top, so the partition's SRAM-grid via pads stand alone there. No check of the project's own stands in for it yet. Every level has been routed to GDS and has had a full `signoff run` on the current flow (slice ECO 1, safety route 9, top route 8), and the misses are listed under Status below and in `tb/pending`.
+The picture was drawn by `flow/die_image.py` from the final GDS of top route 8, which carries slice route 5 and safety route 7. The design is **not signed off**. Two of its three levels are: the safety partition in safety route 10 and the slice in slice ECO 2 (slice route 6 through two ECO passes), each with SIGNOFF PASS in a full `signoff run`. The top is not: its latest runs (top routes 10 to 12) were built on earlier slice views or judged in part only, and their records say what was and was not judged. The top's DRC item is open as a limit of the `signoff` command (its `tb/pending` row starts with 'tool:'): sign-off judges the SRAMs nested in the safety partition's GDS as empty at the top, so the partition's SRAM-grid via pads stand alone there. No check of the project's own stands in for it yet. The misses are listed under Status below and in `tb/pending`.
 
 ## Targets and results
 
@@ -14,8 +14,8 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 |---|---|---|---|---|
 | Fabric clock, slice placement | WNS at least -47 ps (5% of 0.9375 ns) | met (+0.006 ps after repair), where slice route 4 had -18.3 ps | slice route 5 | ab44a9a |
 | Fabric clock, slice after the clock tree and at global route | met at sign-off | tree -13.7 ps, TNS -0.26 ns; global route -64.7 ps, TNS -5.97 ns at the end of the stage, 32.1 ps below the final extraction (the aim is 20 ps); hold met at SS and FF | slice route 5 | ab44a9a |
-| Fabric clock, slice at sign-off (routed, extracted, ECO stage) | setup and hold met | met in both modes at SS, TT and FF: setup +10.2 ps at SS (`u_primary/u_route_table` to `slot_lane[39]`), hold +6.3 ps at FF, output budgets met (+13.1 ps at SS); the ECO stage ran in two passes on slice route 6 (one pass: -1.2 ps on one endpoint; slice route 6 without it: -14.2 ps) | slice ECO 2, full `signoff run` | COMMIT_SLICE |
-| Slice, other sign-off checks | SIGNOFF PASS | SIGNOFF_SLICE; static drop 0.47% (limit 0.5%), no router marker, DRC, LVS, equivalence, gate-level simulation, clocks (sign-off skew 53.1 ps with the slot registers launched early on purpose, insertion 316.9 ps at SS), crossings, power (24.3 mW), mutants and the die-area goal pass | slice ECO 2, full `signoff run` | COMMIT_SLICE |
+| Fabric clock, slice at sign-off (routed, extracted, ECO stage) | setup and hold met | met in both modes at SS, TT and FF: setup +10.2 ps at SS (`u_primary/u_route_table` to `slot_lane[39]`), hold +6.3 ps at FF, output budgets met (+13.1 ps at SS); the ECO stage ran in two passes on slice route 6 (one pass: -1.2 ps on one endpoint; slice route 6 without it: -14.2 ps) | slice ECO 2, full `signoff run` | ac3bbc9 |
+| Slice, other sign-off checks | SIGNOFF PASS | SIGNOFF PASS, 27 checks; static drop 0.47% (limit 0.5%), no router marker, DRC, LVS, equivalence, gate-level simulation, clocks (sign-off skew 53.1 ps with the slot registers launched early on purpose, insertion 316.9 ps at SS), crossings, power (24.3 mW), mutants and the die-area goal pass | slice ECO 2, full `signoff run` | ac3bbc9 |
 | Fabric clock, safety placement | WNS at least -47 ps | +68.6 ps | safety route 1 (placement) | 70666c7 |
 | Fabric clock, safety partition at sign-off (extracted, every mode and corner) | setup and hold met | setup +18.4 ps, hold +6.9 ps (TT), met in both modes at SS, TT and FF; the compare inputs carry the 15 ps minimum that each slice holds its compare outputs for (-7.8 ps at FF in safety route 9 with a zero minimum) | safety route 10, full `signoff run` | 69fbd83 |
 | Safety partition, other sign-off checks | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with no router marker (one in safety route 9) | safety route 10, full `signoff run` | 69fbd83 |
