@@ -39,5 +39,8 @@ What failed or was not checked
 ------------------------------
 
 The detailed route stopped converging at about 80 markers from its fifth
-round on, where top route 11 (without the lane guides) had fallen to 58, all
-at the sensor. Where the markers lie is not known from the rounds alone.
+round on (77 in its nineteenth), where top route 11 (without the lane guides)
+had fallen to 58, all at the sensor. The run was stopped in its last round,
+before the router wrote its database and marker report, so where the markers
+lie is not known, and no final database, ECO stage or sign-off check was
+run on it.
