@@ -24,6 +24,17 @@ bench:
 	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/$$level.function; \
 	done
 
+# The whole sign-off from what is committed: every level built and given its full signoff run, the
+# partitions side by side and then the top, which merges their GDS and reads their runs, and the
+# project's own checks on those runs. Every part runs, and the target fails after them if any
+# level is not signed off or any check fails.
+signoff:
+	@failed=0; \
+	  $(MAKE) --no-print-directory -j2 signoff-sxb_slice signoff-sxb_safety || failed=1; \
+	  $(MAKE) --no-print-directory signoff-sxb_top || failed=1; \
+	  $(MAKE) --no-print-directory -k project-checks || failed=1; \
+	  exit $$failed
+
 early: early-targets
 	set -e; for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --early $$(cat build/$$level/early.target) --out build/signoff/$$level.early; \

@@ -1439,9 +1439,12 @@ nets changed. That must be planned for on the slice and the top.
 leaves the ECO stage out, and ``ECO_sxb_slice=0`` does so for one level. The final stamp records
 the setting, so a build with another setting runs the ECO stage and the final stage again. It
 serves a first pass through GDS and sign-off where the ECO stage would not fit in the time at
-hand, and the record of such a run says so. The top's final database on record was built that
-way, so ``flow/flow.mk`` sets ``ECO_sxb_top`` to 0 by default and a plain ``make`` rebuilds it
-as recorded. The slice's and the safety partition's final databases come from their ECO stages.
+hand, and the record of such a run says so. Every level's final database comes from its ECO
+stage. The top's routed setup read about 40 ps below its global route's in top route 11 (+11.6
+ps at global route, -27.4 ps routed), so the top takes the stage as well; at the top the stage
+estimates the nets that repair changes with the top's own layer table and keeps the global route
+stage's 20% slew and capacitance margin, since on the platform's table its route left 23 slew
+misses where it had found 8 (top route 11).
 On the slice the stage's route took 18 minutes at eight threads (slice ECO 1).
 
 At the top, ``flow/sxb_top/names.tcl`` renames, before the final stage, each net that shares its

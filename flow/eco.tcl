@@ -9,7 +9,11 @@ read_db $build/$source.odb
 set block [ord::get_db_block]
 read_sdc constraints/$level.func.sdc
 set_dont_use $dont_use
-source $platform/setRC.tcl
+# Nets that repair changes fall back on estimates. The top estimates them with its own layer table,
+# fitted to its extraction (M7 0.192 fF/um, the platform's 0.147): on the platform's figures its
+# ECO stage left 23 slew misses after its route, where it had found 8 (top route 11). The
+# partitions' ECO stages were closed on the platform's figures and keep them.
+if {$level eq "sxb_top"} { set_layer_parasitics } else { source $platform/setRC.tcl }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set stage_start [clock seconds]
 
@@ -71,7 +75,10 @@ foreach net [$block getNets] {
 # +5.3 ps and the route ended at -0.4 ps, so the slice takes a second pass on that result.
 set setup_margin [dict get {sxb_slice 12 sxb_safety 5 sxb_top 5} $level]
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
+# The top's new nets keep the global route stage's 20% slew and capacitance margin, since their
+# figures are estimates; the partitions' stages repair on extraction with 5%.
+set electrical_margin [dict get {sxb_slice 5 sxb_safety 5 sxb_top 20} $level]
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -repair_tns 100 -max_iterations 30
 repair_hold_with_delay_cells -hold_margin 5 -max_buffer_percent 5
 repair_timing -hold -setup_margin 10 -hold_margin 5 -max_buffer_percent 5

@@ -26,10 +26,9 @@ route_threads = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
 # ECO=0 (or ECO_sxb_slice=0 for one level) takes the final stage straight from the routed
 # database. The ECO stage's detailed route reads every tile again, which costs the slice about
 # 18 minutes at eight threads, so a first pass can skip it. The final stamp records the choice.
-# The top's recorded final database comes straight from its route, so the top skips it unless
-# the command line sets ECO_sxb_top=1.
+# The top's routed setup reads about 40 ps below its global route's (top route 11: +11.6 ps at
+# global route, -27.4 ps routed), so the top takes the ECO stage as well.
 ECO ?= 1
-ECO_sxb_top ?= 0
 eco_skipped = $(filter 0,$(or $(ECO_$(1)),$(ECO)))
 # The slice takes a second ECO pass on the first pass's routed result: its last setup misses come
 # back by a few ps once the first pass's nets are routed.
