@@ -40,6 +40,17 @@ set halo_strip [list [expr {([$sensor_box xMin] / double($dbu)) - 4.0}] [expr {[
 set_global_routing_region_adjustment $halo_strip -layer M4 -adjustment 1.0
 puts [format "sensor lanes: M4 over %.3f %.3f %.3f %.3f closed to global routing" {*}$halo_strip]
 
+# The gcell column at the halo's west edge lies only 0.13 um outside the halo, and the router
+# still counted M5 and M6 tracks in it. In the rehearsal of top route 13 the detailed router
+# followed those guides into the halo's obstruction: after six rounds 34 of its 52 markers were M5
+# and M6 shorts and M4 spacing at x 128.9 to 129.8 um, on nets that climb to M7 there. M5 and M6
+# are closed over the strip for the halo's full height.
+set halo_column [list [lindex $halo_strip 0] [expr {[lindex $halo_strip 1] - 4.0}] \
+  [lindex $halo_strip 2] [expr {[lindex $halo_strip 3] + 4.0}]]
+foreach layer {M5 M6} {
+  set_global_routing_region_adjustment $halo_column -layer $layer -adjustment 1.0
+}
+
 # The common 10% reserve on M2 to M5 keeps room for cell pin access. At the top, M4 and M5 reach
 # no cell pin, and the channel between the safety partition and slice 3 and the south strip
 # carry the ring, compare and port nets along M4: with the reserve, top route 3 overflowed there
