@@ -27,28 +27,38 @@ set_global_routing_layer_adjustment M7 -1.0
 # The router counts about three M4 tracks in each of the sensor's 168 nm pin lanes, and nothing
 # for a via through the closed M5 and M6 of the halo, so in top route 9 ten nets that cross the
 # middle band came down from M7 into the lanes' gcells inside the halo and left M5 and M6 shorts
-# there. M4 over the halo's west strip is closed to the global router, since the sensor's own nets
-# get their guides along their lanes after it. At a third of its tracks there, a feedthrough net
-# still came down from M7 into a lane's gcell inside the halo on top route 10's global route.
+# there. The sensor's own nets get their guides along their lanes after each global route, and
+# every other net is kept out of the halo's west strip by obstructions on M2 to M6 that stand only
+# while the global router works on the whole design, so that the detailed router still finds the lanes open. A region
+# adjustment of 1.0 on M4 did not close the lanes: in the rehearsal of top route 13, 36 other nets
+# had M4 to M6 guides in the strip, and all 35 markers left after eleven rounds were M4 spacing and
+# M5 and M6 shorts to the halo's obstruction at x 128.9 to 129.8 um, where those nets climbed to M7.
+# The router charges nothing for a via, so the strip covers the whole gcell that straddles the
+# halo's edge (0.13 um of its 0.57 um lie outside), on every layer below M7: a trial with M4 to M6
+# alone closed moved those nets to M2 there. The strip starts 0.7 um west of the halo, so that the
+# edge into that gcell is closed too whatever the grid's phase, and stops 1 um short of the
+# sensor's pins. Only end caps and the edge of one flop stand in its western 0.7 um.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "vt_monitor"} { set sensor $inst }
 }
 set sensor_box [$sensor getBBox]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set halo_strip [list [expr {([$sensor_box xMin] / double($dbu)) - 4.0}] [expr {[$sensor_box yMin] / double($dbu)}] \
-  [expr {([$sensor_box xMin] / double($dbu)) + 0.5}] [expr {[$sensor_box yMax] / double($dbu)}]]
-set_global_routing_region_adjustment $halo_strip -layer M4 -adjustment 1.0
-puts [format "sensor lanes: M4 over %.3f %.3f %.3f %.3f closed to global routing" {*}$halo_strip]
-
-# The gcell column at the halo's west edge lies only 0.13 um outside the halo, and the router
-# still counted M5 and M6 tracks in it. In the rehearsal of top route 13 the detailed router
-# followed those guides into the halo's obstruction: after six rounds 34 of its 52 markers were M5
-# and M6 shorts and M4 spacing at x 128.9 to 129.8 um, on nets that climb to M7 there. M5 and M6
-# are closed over the strip for the halo's full height.
-set halo_column [list [lindex $halo_strip 0] [expr {[lindex $halo_strip 1] - 4.0}] \
-  [lindex $halo_strip 2] [expr {[lindex $halo_strip 3] + 4.0}]]
-foreach layer {M5 M6} {
-  set_global_routing_region_adjustment $halo_column -layer $layer -adjustment 1.0
+set halo_strip [list [expr {[$sensor_box xMin] - round(4.7 * $dbu)}] [expr {[$sensor_box yMin] - round(4.0 * $dbu)}] \
+  [expr {[$sensor_box xMin] - round(1.0 * $dbu)}] [expr {[$sensor_box yMax] + round(4.0 * $dbu)}]]
+puts [format "sensor lanes: M2 to M6 over %.3f %.3f %.3f %.3f closed to global routing" \
+  {*}[lmap value $halo_strip {expr {$value / double($dbu)}}]]
+set halo_strip_blocks {}
+proc close_halo_strip {} {
+  set block [ord::get_db_block]
+  foreach layer {M2 M3 M4 M5 M6} {
+    lappend ::halo_strip_blocks [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$::halo_strip]
+  }
+}
+proc open_halo_strip {} {
+  foreach obstruction $::halo_strip_blocks {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::halo_strip_blocks {}
 }
 
 # The common 10% reserve on M2 to M5 keeps room for cell pin access. At the top, M4 and M5 reach
@@ -69,11 +79,41 @@ proc global_route {args} {
   if {$at >= 0} {
     lset args [expr {$at + 1}] 100
   }
+  set full [expr {"-start_incremental" ni $args && "-end_incremental" ni $args}]
+  if {$full} { close_halo_strip }
   global_route_stage {*}$args
+  if {$full} { open_halo_strip }
   if {"-start_incremental" ni $args} {
     puts "M8 guides taken out: [strip_top_layer_guides]"
     puts "sensor lane nets given straight M4 guides: [sensor_lane_guides]"
   }
+  if {"-end_incremental" in $args && !$::slew_repair_running} { repair_rerouted_slew }
+}
+
+# The stage repairs slew once, before its legalizations and incremental routes. At the top these
+# move repair's long-wire buffers in the channel above the safety partition and reroute their nets
+# along it on M2 and M3: on the rehearsal of top route 13's global-route database the estimate read
+# 708 ps at load_slew9127/A, and after detailed routing 47 pins missed the 320 ps limit (8 in top
+# route 11), with setup 70.8 ps below the stage's figure. Each incremental route is therefore
+# followed by a slew and capacitance pass on its own estimate, legalized and routed in turn.
+set slew_repair_running 0
+proc repair_rerouted_slew {} {
+  set ::slew_repair_running 1
+  set block [ord::get_db_block]
+  set cells_before [llength [$block getInsts]]
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20
+  set added [expr {[llength [$block getInsts]] - $cells_before}]
+  puts "slew pass after the incremental route: $added cells added"
+  if {$added} {
+    global_route_stage -start_incremental
+    if {[catch {detailed_placement -max_displacement {10 2}}]} {
+      detailed_placement -max_displacement {2000 400}
+    }
+    global_route_stage -end_incremental -congestion_report_file $::build/grt_congestion_slew.rpt
+    puts "sensor lane nets given straight M4 guides: [sensor_lane_guides]"
+  }
+  set ::slew_repair_running 0
 }
 
 # M8 is in the global router's range with no capacity, and no signal may use it, but the router

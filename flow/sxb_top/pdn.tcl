@@ -230,13 +230,22 @@ foreach partition {sxb_slice sxb_safety} {
       }
     }
   }
+  set partition_width [expr {[$box getDX] / double($dbu)}]
   if {$edge_found} {
-    set partition_width [expr {[$box getDX] / double($dbu)}]
     add_pdn_stripe -grid $partition -layer M7 -width $edge_width -spacing $edge_spacing -pitch $m7_pitch \
       -offset $edge_width -number_of_straps 1 -nets {VDD VSS}
     add_pdn_stripe -grid $partition -layer M7 -width $edge_width -spacing $edge_spacing -pitch $m7_pitch \
       -offset [expr {$partition_width - $edge_pair}] -number_of_straps 1 -nets {VDD VSS}
   }
+
+  # Middle pair. The analysis draws a third of each pin's current at its middle, which stood 2.7 um
+  # of 0.288 um M6 and four V6 cuts from the nearest lattice strap of its net. A pair centred on the
+  # pins' middles takes that current straight up to M8. At 0.544 um, the widest M7 that the deck
+  # allows, each strap lands 4 x 7 V6 cuts on a pin and carries the current up to 2 um to the next
+  # wide M8 strap of its net.
+  set middle_width 0.544
+  add_pdn_stripe -grid $partition -layer M7 -width $middle_width -spacing $edge_spacing -pitch $m7_pitch \
+    -offset [expr {($partition_width - $middle_width - $edge_spacing) / 2}] -number_of_straps 1 -nets {VDD VSS}
 
   if {$partition eq "sxb_safety"} {
     set nets [expr {$first eq "POWER" ? {VDD VSS} : {VSS VDD}}]
