@@ -87,33 +87,6 @@ proc global_route {args} {
     puts "M8 guides taken out: [strip_top_layer_guides]"
     puts "sensor lane nets given straight M4 guides: [sensor_lane_guides]"
   }
-  if {"-end_incremental" in $args && !$::slew_repair_running} { repair_rerouted_slew }
-}
-
-# The stage repairs slew once, before its legalizations and incremental routes. At the top these
-# move repair's long-wire buffers in the channel above the safety partition and reroute their nets
-# along it on M2 and M3: on the rehearsal of top route 13's global-route database the estimate read
-# 708 ps at load_slew9127/A, and after detailed routing 47 pins missed the 320 ps limit (8 in top
-# route 11), with setup 70.8 ps below the stage's figure. Each incremental route is therefore
-# followed by a slew and capacitance pass on its own estimate, legalized and routed in turn.
-set slew_repair_running 0
-proc repair_rerouted_slew {} {
-  set ::slew_repair_running 1
-  set block [ord::get_db_block]
-  set cells_before [llength [$block getInsts]]
-  estimate_parasitics -global_routing
-  repair_design -slew_margin 20 -cap_margin 20
-  set added [expr {[llength [$block getInsts]] - $cells_before}]
-  puts "slew pass after the incremental route: $added cells added"
-  if {$added} {
-    global_route_stage -start_incremental
-    if {[catch {detailed_placement -max_displacement {10 2}}]} {
-      detailed_placement -max_displacement {2000 400}
-    }
-    global_route_stage -end_incremental -congestion_report_file $::build/grt_congestion_slew.rpt
-    puts "sensor lane nets given straight M4 guides: [sensor_lane_guides]"
-  }
-  set ::slew_repair_running 0
 }
 
 # M8 is in the global router's range with no capacity, and no signal may use it, but the router
