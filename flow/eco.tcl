@@ -15,6 +15,13 @@ set_dont_use $dont_use
 # partitions' ECO stages were closed on the platform's figures and keep them.
 if {$level eq "sxb_top"} { set_layer_parasitics } else { source $platform/setRC.tcl }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# The top's global routing settings (M7 open over the partitions, no M8 guides, the sensor's lane
+# guides) hold for the stage's incremental route too. Without them the rehearsal of top route 13
+# routed the stage's new nets around the partitions (122 fF behind one new buffer), and setup went
+# from -70.7 ps to -1010.0 ps at SS after the stage's route.
+if {$level eq "sxb_top"} {
+  source flow/sxb_top/global_route.tcl
+}
 set stage_start [clock seconds]
 
 # Extracted parasitics, the same for every corner since the kit has one set of rules. Extraction

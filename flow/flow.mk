@@ -169,12 +169,14 @@ build/$(1)/route.sha: build/$(1)/grt.odb flow/detail_route.tcl $(FLOW_SHARED) FO
 build/$(1)/route.odb: build/$(1)/route.sha
 	$$(call run_stage,$(1),route,ROUTE_THREADS=$(call route_threads,$(1)) $(OPENROAD) -no_init -exit flow/detail_route.tcl)
 
-build/$(1)/eco.sha: build/$(1)/route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_summary.tcl constraints/$(1).func.sdc $(FLOW_SHARED) FORCE
+build/$(1)/eco.sha: build/$(1)/route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_summary.tcl \
+  $(wildcard flow/$(1)/global_route.tcl) constraints/$(1).func.sdc $(FLOW_SHARED) FORCE
 	$$(call stamp,THREADS=$(THREADS) ROUTE_THREADS=$(call route_threads,$(1)) CORNERS=$(HOLD_CORNERS))
 build/$(1)/eco.odb: build/$(1)/eco.sha
 	$$(call run_stage,$(1),eco,ECO_STAGE=eco ROUTE_THREADS=$(call route_threads,$(1)) CORNERS="$(HOLD_CORNERS)" $(OPENROAD) -no_init -exit flow/eco.tcl)
 
-build/$(1)/eco2.sha: build/$(1)/eco.odb flow/eco.tcl flow/eco_route.tcl flow/eco_summary.tcl constraints/$(1).func.sdc $(FLOW_SHARED) FORCE
+build/$(1)/eco2.sha: build/$(1)/eco.odb flow/eco.tcl flow/eco_route.tcl flow/eco_summary.tcl \
+  $(wildcard flow/$(1)/global_route.tcl) constraints/$(1).func.sdc $(FLOW_SHARED) FORCE
 	$$(call stamp,THREADS=$(THREADS) ROUTE_THREADS=$(call route_threads,$(1)) CORNERS=$(HOLD_CORNERS))
 build/$(1)/eco2.odb: build/$(1)/eco2.sha
 	$$(call run_stage,$(1),eco2,ECO_STAGE=eco2 ROUTE_THREADS=$(call route_threads,$(1)) CORNERS="$(HOLD_CORNERS)" $(OPENROAD) -no_init -exit flow/eco.tcl)
