@@ -24,6 +24,7 @@ HOLD_CORNERS  := SS FF
 # A full signoff run writes its figures to runs/signoff.csv; SIGNOFF_FLAGS= leaves them out, and
 # SIGNOFF_FLAGS="--record --release" applies the release bars as well.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS  ?= 4
 route_threads = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
 
 # ECO=0 (or ECO_sxb_slice=0 for one level) takes the final stage straight from the routed
@@ -149,7 +150,7 @@ gds-$(1): build/$(1)/final.gds
 views-$(1): build/$(1)/abstract/$(1).lef
 image-final-$(1): build/$(1)/final.png
 signoff-$(1): build/$(1)/final.gds
-	$(SIGNOFF) run signoff/$(1).toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(1).full
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(1).full
 
 build/$(1)/cts.sha: build/$(1)/place.odb flow/cts.tcl flow/clock_report.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/clock_report.tcl) \
   constraints/$(1).func.sdc \
