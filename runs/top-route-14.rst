@@ -10,7 +10,8 @@ the sensor halo's west strip closed to the global router by obstructions on
 M2 to M6, a middle pair of 0.544 um M7 straps on each partition's pins, and
 the ECO stage with the top's own layer table, a 20% electrical margin and
 the top's global routing settings. The detailed route ran at twelve threads.
-A full ``signoff run --record`` followed with twelve cores.
+A full ``signoff run --record`` followed with twelve cores, and the project's
+checks on the three full runs.
 
 Stages
 ------
@@ -51,8 +52,59 @@ shorts to the halo's obstruction and M4 shorts to the sensor's pins and lane
 nets. The strip is closed to the global router only during a full route, so
 the stage's incremental route put those nets into the lanes.
 
+Sign-off
+--------
+
+The full run (``signoff run --record -j 12``, 23 minutes) ended::
+
+   SIGNOFF FAIL sxb_top (not signed off): 23 passed; failed: levels; open: routing, ir, drc, lvs, electrical
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Top route 8
+     - Top route 14
+   * - slack (every mode and corner)
+     - passed (+2.1 ps setup, +6.5 ps hold)
+     - passed (+6.0 ps setup, +6.7 ps hold)
+   * - routing
+     - 158 markers
+     - 55 markers, all from the ECO stage's route in the halo strip
+   * - lvs
+     - 5 shorts
+     - 3 shorts, the same nets
+   * - ir
+     - VDD 2.11%, VSS 2.58%
+     - VDD passes, VSS 1.5037% (limit 1.5%), at the safety partition's centre
+   * - electrical
+     - 14 slew pins
+     - 74 slew pins (worst wire10235/A, 0.687 ns)
+   * - drc
+     - 1,546 M4.W.3
+     - 1,546 M4.W.3, the SRAM-grid via pads (the 'tool:' row)
+   * - levels
+     - failed
+     - passes; it failed only on its pending row, now taken out
+
+Clocks, power (147.5 mW), mutants, gate-level simulation, the bench,
+equivalence, crossings and the grid pass.
+
+The project's checks on the three full runs (``make -k project-checks``):
+flat timing misses setup at SS in the functional mode by 8.5 ps on two
+endpoints and misses budgets (see the pending row); the sensor's supply
+(0.671%), its configuration and reading interface, the feedthrough, the
+four-state reset, the SLVT share and the scan ports pass; the keep-out
+check finds no cell in the halo and 12 of the ECO stage's nets over it; the
+utilization check fails on both partitions as before.
+
 What failed or was not checked
 ------------------------------
 
 The final database comes from the ECO stage, with its 55 markers and 74
-slew misses. Sign-off's figures follow below once its run ends.
+slew misses. Two fixes follow from the records and are not yet run: the
+halo strip closed during the ECO stage's incremental route as well, and the
+ECO's repair kept off the feedthrough's placed repeaters. The first was
+started on this run's routed database in a scratch folder at the end of the
+session and is not judged here. VSS misses its drop limit by 0.0037 points.
