@@ -51,7 +51,7 @@ The top's power in the sustained workload is 16.75 mW (top route 8), the safety 
 
 ## Status
 
-This checkout holds the specification, the RTL at full size (frozen, with one change since: the compare results' second register stage, run record *Slice compare 3*), the testbenches and reference model, the protocol models, the constraints, and the flow from synthesis through clock trees, routing, an ECO stage, the final database and GDS, with scan chains stitched at every level. `make signoff` builds every level and runs its full `signoff run` and the project's checks. Its parts ran from a clean checkout in one `build/` (slice route 7, safety route 11, top route 14; the slice took 3.8 hours, the safety partition 1.0 hour and the top 2.2 hours, each with its ECO stage), though the top was built and signed off by its own targets rather than one `make signoff` call. The slice and the safety partition sign off (SIGNOFF PASS), the slice with every figure of slice ECO 2 repeated exactly. The top ends SIGNOFF FAIL with setup and hold met. Nothing is signed off as a whole.
+This checkout holds the specification, the RTL at full size (frozen, with one change since: the compare results' second register stage, run record *Slice compare 3*), the testbenches and reference model, the protocol models, the constraints, and the flow from synthesis through clock trees, routing, an ECO stage, the final database and GDS, with scan chains stitched at every level. `make signoff` builds every level and runs its full `signoff run` and the project's checks. Its parts ran from a clean checkout in one `build/` (slice route 7, safety route 11, top route 14; the slice took 3.8 hours, the safety partition 1.0 hour and the top 2.0 hours, each with its ECO stage), though the top was built and signed off by its own targets rather than one `make signoff` call. The slice and the safety partition sign off (SIGNOFF PASS), the slice with every figure of slice ECO 2 repeated exactly. The top ends SIGNOFF FAIL with setup and hold met. Nothing is signed off as a whole.
 
 Closed: the specification and interface document, the review table (with a fresh review of the changed partition trees), the link and pipeline models, the RTL of every unit at full size and its freeze, the compare results' second register stage with its budgets (a mismatch reaches `fault_*` in 6 cycles at D = 1, inside the requirement's 7), the top-level testbench and the benches of the safety partition and the slice alone, the reference model, constraints by level and mode, the flow through placement at every level with scan chains stitched and simulated, the clock-tree, routing, ECO, final and GDS stages, the partitions' detailed routes with no marker, both partitions' register spread within 40 ps (slice 35.8 ps, safety 38.5 ps on extracted wires), the slice's slew limits, the safety partition's routing and static drop (0.38%/0.33%), the partitions' clock pins, DRC, LVS, equivalence, gate-level simulation, the slice's die-area goal, the top's clock trunk, grid and bump plan, the scan ports' functional-mode exception with its netlist proof, flat timing across the levels on the final data of top route 5, and the project's own sign-off-stage checks with their bad inputs.
 
