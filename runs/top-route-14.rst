@@ -105,6 +105,12 @@ What failed or was not checked
 The final database comes from the ECO stage, with its 55 markers and 74
 slew misses. Two fixes follow from the records and are not yet run: the
 halo strip closed during the ECO stage's incremental route as well, and the
-ECO's repair kept off the feedthrough's placed repeaters. The first was
-started on this run's routed database in a scratch folder at the end of the
-session and is not judged here. VSS misses its drop limit by 0.0037 points.
+ECO's repair kept off the feedthrough's placed repeaters. VSS misses its
+drop limit by 0.0037 points.
+
+The first fix was tried on this run's routed database in a scratch folder,
+with the ECO stage alone: its route came down to 3 markers in eight rounds
+(3638 224 115 29 3 3 3 3), none at the sensor, all M4 spacing to the safety
+partition's west edge at x 78.13 um on two new nets; setup +2.4 ps at SS,
+hold +9.1 ps at FF, and 72 slew misses. The change is in the flow now; no
+final database or sign-off run was made from the trial.

@@ -29,7 +29,7 @@ set_global_routing_layer_adjustment M7 -1.0
 # middle band came down from M7 into the lanes' gcells inside the halo and left M5 and M6 shorts
 # there. The sensor's own nets get their guides along their lanes after each global route, and
 # every other net is kept out of the halo's west strip by obstructions on M2 to M6 that stand only
-# while the global router works on the whole design, so that the detailed router still finds the lanes open. A region
+# while the global router works, so that the detailed router still finds the lanes open. A region
 # adjustment of 1.0 on M4 did not close the lanes: in the rehearsal of top route 13, 36 other nets
 # had M4 to M6 guides in the strip, and all 35 markers left after eleven rounds were M4 spacing and
 # M5 and M6 shorts to the halo's obstruction at x 128.9 to 129.8 um, where those nets climbed to M7.
@@ -79,10 +79,12 @@ proc global_route {args} {
   if {$at >= 0} {
     lset args [expr {$at + 1}] 100
   }
-  set full [expr {"-start_incremental" ni $args && "-end_incremental" ni $args}]
-  if {$full} { close_halo_strip }
+  # The strip stays closed from the start of an incremental route to its end. Open during the ECO
+  # stage's incremental route, it let 55 of the stage's new nets' markers into the halo (top route
+  # 14); closed, the same stage's route left 3, none there.
+  if {"-end_incremental" ni $args} { close_halo_strip }
   global_route_stage {*}$args
-  if {$full} { open_halo_strip }
+  if {"-start_incremental" ni $args} { open_halo_strip }
   if {"-start_incremental" ni $args} {
     puts "M8 guides taken out: [strip_top_layer_guides]"
     puts "sensor lane nets given straight M4 guides: [sensor_lane_guides]"
