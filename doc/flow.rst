@@ -371,6 +371,21 @@ stage gives ``ring_clk`` and ``sns_clk`` their own buffers there. In top route 8
 inputs came from wire buffers in the channel above the safety partition, 116 um south, and
 dropped from M7 to their pins inside the halo.
 
+The global router sees the lanes as capacity and charges nothing for a via through the halo's
+M5 and M6, so it still sent other nets along them to climb to M7 inside the halo, and a region
+adjustment on M4 did not stop it (top route 13: all 35 markers left after eleven rounds). Each
+global route of the top, the ECO stage's incremental one included, therefore runs with temporary
+obstructions on M2 to M6 over the halo's west strip, from 0.7 um west of the halo (the gcell
+that straddles its edge lies only 0.13 um outside it) to 1 um short of the pins, and the sensor's
+own nets then get straight guides along their lanes. The detailed router sees the lanes open.
+Top route 14's detailed route ended with no marker. The ECO stage sources the top's global
+routing settings, since with the defaults M7 is closed over the partitions and its new nets went
+round them (setup -1,010 ps in top route 13).
+
+Each partition gets a pair of VDD and VSS M7 straps, 0.544 um wide, centred on its supply pins,
+because sign-off's drop analysis draws a third of each pin's current at its middle. The pair
+took the top's VDD drop below its limit and VSS to 1.5037% (top route 14).
+
 M7 is blocked along the inside of every partition's west and east edges, 1 um wide. A vertical
 M7 wire there can only come down onto the partition's own M6, and in top route 8 the router did
 so at slice 0's west pins and at the safety partition's east edge, where a global-route gcell
