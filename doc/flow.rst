@@ -758,9 +758,14 @@ message: a 3 um strap 1.8 um from a 5.6 um strap and a 1.6 um strap 1.4 to
 are kept, and a strap that pdngen adds near an earlier one can also come out
 0.8 um wide. So one call makes all six straps of a 20 um pitch, and the west
 column's strap, which that call made 0.8 um wide, is made first, 2.9 um from
-the next strap. The VDDS strap is made first too, and the two core straps
-beside it, 0.2 and 0.4 um away, are the ones left out, so the groups on each
-side of the sensor's centre line have two straps.
+the next strap. The VDDS strap is made first too. On the sensor's centre line
+it left out the two core straps beside it, 0.2 and 0.4 um away, one VDD and
+one VSS, and the safety partition's centre, under that gap, read a VSS rise
+of 1.5037% (top route 14). The VDDS strap therefore takes the centre of the
+VDD strap nearest the sensor's centre, 1.6 um west of it, still under the
+bump's pad and across the sensor's M8 VDDS straps. Only that VDD strap is
+left out; the VSS strap east of it stands 1.9 um away and is kept, so the VSS
+group there has its three straps and the VDD group two.
 
 The clock trunk's buffers stand in clusters on the die's centre line, at
 every node of the trunk, and each draws a few mA. Twelve M5 straps at 0.54 um

@@ -21,6 +21,17 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # from -70.7 ps to -1010.0 ps at SS after the stage's route.
 if {$level eq "sxb_top"} {
   source flow/sxb_top/global_route.tcl
+  # The feedthrough's spans and the sensor's pin lanes keep their cells and wires. Each span runs
+  # about 160 um over the partitions from its middle-band repeater, where no row lies between
+  # its ends, and repair could only put a buffer beside the repeater: in top route 14, 69 of the
+  # stage's 181 new buffers went onto the feedthrough's nets, their new nets found no free M7
+  # track in the full feedthrough band and took about 125 um of M2 to M6 besides, and 26 stage 2
+  # D pins ended over the slew limit (584 ps at npu_rd_out[211] at SS). A sensor lane's net must
+  # keep its one buffer for its M4 lane guides.
+  set kept_nets [get_nets -of_objects [get_pins {feed_repeater_*/A feed_repeater_*/Y u_sensor/*}]]
+  set_dont_touch $kept_nets
+  set_dont_touch [get_cells feed_repeater_*]
+  puts "nets kept out of repair: [llength $kept_nets]"
 }
 set stage_start [clock seconds]
 
@@ -82,9 +93,11 @@ foreach net [$block getNets] {
 # +5.3 ps and the route ended at -0.4 ps, so the slice takes a second pass on that result.
 set setup_margin [dict get {sxb_slice 12 sxb_safety 5 sxb_top 5} $level]
 global_route -start_incremental
-# The top's new nets keep the global route stage's 20% slew and capacitance margin, since their
-# figures are estimates; the partitions' stages repair on extraction with 5%.
-set electrical_margin [dict get {sxb_slice 5 sxb_safety 5 sxb_top 20} $level]
+# Slew and capacitance are repaired on extraction with a 5% margin. The top took the global route
+# stage's 20% in top route 14: repair then found 174 nets, inserted 179 buffers, mostly beside the
+# drivers of long channel and feedthrough nets, and the new nets' routes left 74 pins over the
+# slew limit at sign-off, where the routed database had 27.
+set electrical_margin 5
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -repair_tns 100 -max_iterations 30
 repair_hold_with_delay_cells -hold_margin 5 -max_buffer_percent 5

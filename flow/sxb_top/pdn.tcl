@@ -122,15 +122,6 @@ foreach net {VDD VSS} {
   }
 }
 
-# VDDS rises to one M9 strap on the sensor's centre line, under the sensor's own bump. It belongs
-# to the core grid because a macro grid makes no pins, and because pdngen cannot join the core's
-# straps around an M9 strap of the sensor's grid (PDN-0179). It is made before the core's M9
-# straps, because pdngen silently leaves out an M9 strap that comes near one made before it,
-# and the two core straps beside the sensor's are the ones to go.
-set sensor_center [expr {([$sensor_box xMin] + [$sensor_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 20.0 -offset [expr {$sensor_center - $partition_margin}] \
-  -number_of_straps 1 -nets VDDS
-
 # M9 straps are the top's supply pins under the bumps. The deck allows M9 at most 2 um wide, so
 # each net runs in groups of three 2 um straps at a 3.33 um pitch, the VDD and VSS groups 10 um
 # apart at a 20 um pitch, placed so that the die's centre line runs midway between a VDD and a VSS
@@ -146,6 +137,32 @@ set m9_second_offset [expr {fmod($die_width / 2 + 5.0 - $partition_margin, 20.0)
 set m9_first [expr {$m9_offset < $m9_second_offset ? "VDD" : "VSS"}]
 set m9_second [expr {$m9_first eq "VDD" ? "VSS" : "VDD"}]
 set m9_start [expr {min($m9_offset, $m9_second_offset) - $m9_step}]
+# VDDS rises to one 0.8 um M9 strap under the sensor's own bump. It belongs to the core grid
+# because a macro grid makes no pins, and because pdngen cannot join the core's straps around an
+# M9 strap of the sensor's grid (PDN-0179). It is made before the core's M9 straps, because
+# pdngen silently leaves out an M9 strap that comes near one made before it. On the sensor's
+# centre line it stood 0.2 um from a VDD strap and 0.4 um from a VSS strap, and both were left
+# out; the safety partition's centre lies under that gap, and its VSS rise read 1.5037% against
+# 1.5% (top route 14). It now takes the centre of the VDD strap nearest the sensor's centre, so
+# that only that strap goes, and the VSS strap beside it stands 1.9 um away. VDD read 1.3484% at
+# the same point with that strap missing. The pad of the bump (16 um) still covers the VDDS strap,
+# and the sensor's M8 VDDS straps cross it.
+set sensor_center [expr {([$sensor_box xMin] + [$sensor_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+set vdds_center {}
+for {set group -20} {$group <= 20} {incr group} {
+  for {set slot 0} {$slot < 6} {incr slot} {
+    if {[lindex [list $m9_first $m9_first $m9_first $m9_second $m9_second $m9_second] $slot] ne "VDD"} continue
+    set center [expr {$partition_margin + $m9_start + $group * 20.0 + $slot * $m9_step}]
+    if {$vdds_center eq {} || abs($center - $sensor_center) < abs($vdds_center - $sensor_center)} {
+      set vdds_center $center
+    }
+  }
+}
+puts [format "VDDS M9 strap centred at %.3f um, %.3f um from the sensor's centre" $vdds_center \
+  [expr {$vdds_center - $sensor_center}]]
+add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 20.0 -offset [expr {$vdds_center - $partition_margin}] \
+  -number_of_straps 1 -nets VDDS
+
 # The west column's strap of the second net is made on its own, at the core's edge: the call below
 # leaves it 0.8 um wide, and pdngen narrows the next strap as well if it stands much nearer
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch 20.0 -offset [expr {0.3 + $m9_width / 2}] \
