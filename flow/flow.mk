@@ -37,6 +37,10 @@ eco_skipped = $(filter 0,$(or $(ECO_$(1)),$(ECO)))
 # The slice takes a second ECO pass on the first pass's routed result: its last setup misses come
 # back by a few ps once the first pass's nets are routed.
 ECO_PASSES_sxb_slice ?= 2
+# The top takes one as well: after its first pass's route, the flow's own timing read +1.3 ps of
+# hold at FF and sign-off -1.2 ps at one input port's path (ini2_hdr[12], top route 15), inside the
+# stage's 5 ps hold margin, which a second pass repairs.
+ECO_PASSES_sxb_top ?= 2
 eco_last = $(if $(filter 2,$(ECO_PASSES_$(1))),eco2,eco)
 final_source = $(if $(call eco_skipped,$(1)),route,$(call eco_last,$(1)))
 
