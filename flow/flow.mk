@@ -21,8 +21,9 @@ ROUTE_THREADS ?= 8
 ROUTE_THREADS_sxb_safety ?= 4
 ROUTE_THREADS_sxb_top ?= 12
 HOLD_CORNERS  := SS FF
-# A full signoff run writes its figures to runs/signoff.csv; SIGNOFF_FLAGS= leaves them out, and
-# SIGNOFF_FLAGS="--record --release" applies the release bars as well.
+# A full signoff run writes its figures to runs/signoff.csv; SIGNOFF_FLAGS= leaves them out. The
+# release bars (release-LEVEL) take a run of their own, since signoff refuses --release beside
+# --record: a release run compares its figures with the record that the full run wrote.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS  ?= 4
 route_threads = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
@@ -155,6 +156,8 @@ views-$(1): build/$(1)/abstract/$(1).lef
 image-final-$(1): build/$(1)/final.png
 signoff-$(1): build/$(1)/final.gds
 	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(1).full
+release-$(1): build/$(1)/final.gds
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --release --out build/signoff/$(1).release
 
 build/$(1)/cts.sha: build/$(1)/place.odb flow/cts.tcl flow/clock_report.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/clock_report.tcl) \
   constraints/$(1).func.sdc \
@@ -209,7 +212,7 @@ endef
 
 $(foreach level,$(ROUTED),$(eval $(call route_rules,$(level))))
 .PHONY: $(foreach level,$(ROUTED),cts-$(level) grt-$(level) route-$(level) eco-$(level) eco2-$(level) final-$(level) gds-$(level) \
-  views-$(level) image-final-$(level) signoff-$(level))
+  views-$(level) image-final-$(level) signoff-$(level) release-$(level))
 
 # The database that signoff's early run reads: the placed one (EARLY_STAGE) for the levels in
 # EARLY_PLACED, the synthesized netlist for the others. CI places the slice alone.

@@ -90,6 +90,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | `make views-<level>` | a partition's abstract LEF and one Liberty view per corner, from its routed database |
 | `make handoff` | the hand-off views of every level and the sensor in `build/handoff`, building the levels first where needed |
 | `make signoff-<level>` | the full `signoff run` of a level, with `--record` (`SIGNOFF_FLAGS` sets the flags) |
+| `make release-<level>` | `signoff run --release` of a level, in its own folder: the release bars, with nothing open, and its figures compared with the record of the full run |
 | `make signoff` | every level built and given its full `signoff run` (the partitions side by side, then the top), then `make project-checks` on those runs; it fails if any level is not signed off or any check fails |
 | `make floorplan-check`, `make netlist-check` | the project's own floorplan, scan-chain and netlist-copy checks |
 | `make scan-check-<level>` | shifts every scan chain of a level in Icarus Verilog |
