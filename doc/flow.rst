@@ -380,11 +380,14 @@ that straddles its edge lies only 0.13 um outside it) to 1 um short of the pins,
 own nets then get straight guides along their lanes. The detailed router sees the lanes open.
 Top route 14's detailed route ended with no marker. The ECO stage sources the top's global
 routing settings, since with the defaults M7 is closed over the partitions and its new nets went
-round them (setup -1,010 ps in top route 13).
+round them (setup -1,010 ps in top route 13). With the strip open during its incremental route,
+the stage's route left 55 markers in the strip (top route 14); closed, and with the stage's smaller
+repair, it left none (top route 15).
 
 Each partition gets a pair of VDD and VSS M7 straps, 0.544 um wide, centred on its supply pins,
 because sign-off's drop analysis draws a third of each pin's current at its middle. The pair
-took the top's VDD drop below its limit and VSS to 1.5037% (top route 14).
+took the top's VDD drop below its limit and VSS to 1.5037% (top route 14); with the VSS strap
+on the die's centre line kept (see the bumps below), VDD read 1.35% and VSS 1.31% (top route 15).
 
 M7 is blocked along the inside of every partition's west and east edges, 1 um wide. A vertical
 M7 wire there can only come down onto the partition's own M6, and in top route 8 the router did
@@ -1462,9 +1465,28 @@ serves a first pass through GDS and sign-off where the ECO stage would not fit i
 hand, and the record of such a run says so. Every level's final database comes from its ECO
 stage. The top's routed setup read about 40 ps below its global route's in top route 11 (+11.6
 ps at global route, -27.4 ps routed), so the top takes the stage as well; at the top the stage
-estimates the nets that repair changes with the top's own layer table and keeps the global route
-stage's 20% slew and capacitance margin, since on the platform's table its route left 23 slew
-misses where it had found 8 (top route 11).
+estimates the nets that repair changes with the top's own layer table.
+
+At the top, the stage keeps the feedthrough's spans and repeaters and the sensor's pin lanes out
+of repair (``set_dont_touch`` on 617 nets and the 288 repeaters). A span runs about 160 um over
+the partitions from its repeater in the middle band, no row lies between its ends, and repair
+could only put a buffer beside the repeater. The top took the global route stage's 20% slew and
+capacitance margin in top route 14: repair found 174 nets, added 181 buffers, 69 of them on the
+feedthrough's nets, whose new nets found no free M7 track in the feedthrough band, and the routed
+result had 74 slew misses where the routed database had 27. With the spans kept and a 5% margin
+on extraction, as at the partitions, the stage added 23 cells, routed 55 nets again with no
+marker left, and left the routed database's 16 hardest misses as they were (top route 15).
+
+Repair does not mend a slew miss whose cause is the routed wire. It sees the extracted figure
+first, buffers the net beside its driver, and judges the new net on placement (Steiner) wires;
+a route that detours stays. With OpenROAD's detailed-routing parasitic source
+(``est::set_parasitics_src detailed_routing``) in place of the placement estimate, the top's
+repair stopped with RSZ-0074 (no global route tree for a net) in a trial.
+
+The top takes a second pass (``ECO_PASSES_sxb_top``), as the slice does: after its first pass's
+route in top route 15, the flow read +1.3 ps of hold at FF and sign-off -1.2 ps at one input
+port's path, inside the stage's 5 ps hold margin. The second pass added one hold buffer and
+routed two nets (+11.9 ps at FF).
 On the slice the stage's route took 18 minutes at eight threads (slice ECO 1).
 
 At the top, ``flow/sxb_top/names.tcl`` renames, before the final stage, each net that shares its

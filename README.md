@@ -2,9 +2,9 @@
 
 Coupeville-SXB is the request crossbar of an ASIL-D safety fabric, built in ASAP7 for a 0.9375 ns fabric clock (1.0667 GHz). Four initiators on the west edge reach four targets on the east edge over credit-based valid/credit links. Each 256-bit beat (with 32 ECC bits carried unchecked and a 16-bit header) is switched in four 64-bit lanes by four identical slice partitions. Every slice runs a primary and a shadow copy of its switch in delayed lockstep and compares them every cycle. A safety partition with seven SRAMs collects faults, proves the comparators with tagged test beats and logs mismatches. The top also carries the NPU's 288-bit read-return bus through two flop stages and a voltage and temperature sensor macro, and a 200 MHz register ring configures everything.
 
-![Routed die of top route 14, drawn from its merged GDS by flow/die_image.py: the four slice partitions and the safety partition outlined in blue, its seven SRAMs in red, the sensor in orange in the middle band, signal wiring M2 to M6 in grey and M7 in green](runs/img/sxb_top_route14_die.png)
+![Routed die of top route 15, drawn from its merged GDS by flow/die_image.py: the four slice partitions and the safety partition outlined in blue, its seven SRAMs in red, the sensor in orange in the middle band, signal wiring M2 to M6 in grey and M7 in green](runs/img/sxb_top_route15_die.png)
 
-The picture was drawn by `flow/die_image.py` from the final GDS of top route 14, which carries slice route 7 and safety route 11, all three built in one `build/` from a clean checkout. The design is **not signed off**. Two of its three levels are: the slice (slice route 7) and the safety partition (safety route 11), each with SIGNOFF PASS in a full `signoff run`. The top's full run (top route 14) ends SIGNOFF FAIL: its setup, hold, clocks, levels and most other checks pass, while 55 router markers with 3 LVS shorts (all from the ECO stage's route in the sensor halo's west strip), 74 slew pins, the VSS drop (1.5037% against 1.5%) and DRC stay open. The top's DRC item is open as a limit of the `signoff` command (its `tb/pending` row starts with 'tool:'): sign-off judges the SRAMs nested in the safety partition's GDS as empty at the top, so the partition's SRAM-grid via pads stand alone there. No check of the project's own stands in for it yet. The misses are listed under Status below and in `tb/pending`.
+The picture was drawn by `flow/die_image.py` from the final GDS of top route 15, which carries slice route 7 and safety route 11, all three built in one `build/` from committed files. The design is **not signed off**. Two of its three levels are: the slice (slice route 7) and the safety partition (safety route 11), each with SIGNOFF PASS in a full `signoff run`. The top's full run (top route 15) ends SIGNOFF OPEN: 27 checks pass, routing, LVS and drop among them, and the two left are open on their `tb/pending` rows, 16 slew pins and DRC. The top's DRC item is open as a limit of the `signoff` command (its `tb/pending` row starts with 'tool:'): sign-off judges the SRAMs nested in the safety partition's GDS as empty at the top, so the partition's SRAM-grid via pads stand alone there. No check of the project's own stands in for it yet. The misses are listed under Status below and in `tb/pending`.
 
 ## Targets and results
 
@@ -21,8 +21,8 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 | Safety partition, other sign-off checks | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with no router marker (one in safety route 9) | safety route 11 (clean checkout), full `signoff run` | 460f62c |
 | Fabric clock, top placement and clock tree (partitions as abstracts) | WNS at least -47 ps at placement | +40.0 ps at placement, -42.0 ps after the clock tree (slice 0's reset copy to the egress valids), hold met at SS and FF (+20.9, +7.7 ps); the scan ports' setup is a proven false path in the functional mode (they missed by 195.5 ps before, top route 3) | top route 5 (release build, routed views) | 0072979 |
 | Fabric clock, top at global route (routed partitions' views) | met at sign-off | setup +20.0 ps at SS after repair (-9.4 ps before it); hold +13.5 ps at SS and +10.0 ps at FF; the route converges in 13 extra rounds and repeats from a fresh session (top route 5: -154.7 ps, hold -24.2 ps at FF) | top global route 2, on the views of slice route 5 and safety route 7 | f220a81 |
-| Fabric clock, top at sign-off (routed, extracted, ECO stage, partitions as their views) | setup and hold met | met at every corner and mode: setup +6.0 ps, hold +6.7 ps (routed before the ECO stage: -4.6 ps at SS, 23.1 ps below the global route's +18.5 ps) | top route 14, full `signoff run` | 3c12d99 |
-| Top, other sign-off checks | SIGNOFF PASS | open: 55 router markers and 3 LVS shorts, all from the ECO stage's route in the sensor halo's west strip (none after the detailed route itself), 74 slew pins at SS (worst 0.687 ns, mostly on the feedthrough), drop VSS 1.5037% (VDD passes), 1,546 DRC markers (M4.W.3, the SRAM-grid via pads, 'tool:' row); levels, clocks, structure, equivalence, placement and taps, crossings, grid, parasitics, bench, coverage, mutants, gate-level simulation, power (147.5 mW), macros, SDC and exceptions pass | top route 14, full `signoff run` | 3c12d99 |
+| Fabric clock, top at sign-off (routed, extracted, ECO stage, partitions as their views) | setup and hold met | met at every corner and mode: setup +10.2 ps at SS, hold +10.0 ps at FF (routed before the ECO stage: -4.4 ps at SS, 22.9 ps below the global route's +18.5 ps) | top route 15, full `signoff run` | d154a5a |
+| Top, other sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: open are 16 slew pins at SS (worst 0.501 ns at a feedthrough stage 2 D pin; the routed database's own misses, which the ECO stage's repair does not reach) and 1,546 DRC markers (M4.W.3, the SRAM-grid via pads, 'tool:' row); routing (no marker), LVS, drop, levels, clocks, structure, equivalence, placement and taps, crossings, grid, parasitics, bench, coverage, mutants, gate-level simulation, power (147.5 mW), macros, SDC and exceptions pass | top route 15, full `signoff run` | d154a5a |
 | Flat timing across the levels | setup and hold met, partition budgets held | setup -8.5 ps at SS in the functional mode on 2 endpoints, hold and the shift mode met; budgets miss at the safety partition's ports, three slices' inputs and every slice's output hold (reference unreviewed) | `make flat-timing` on the full runs of top route 14, slice route 7 and safety route 11 | 3c12d99 |
 | Global route overflow | none | safety 0 (6 extra rounds at 58% placement density; 447 at 65%), slice 0, top 0 after 13 extra rounds with M7 counted at its own tracks over the partitions (73 in top route 7) | safety route 7, slice route 5, top global route 2 | 966ae54, ab44a9a, f220a81 |
 | Sustained throughput per target | at least 0.99 beats per cycle | 1.000 | bench `+test=workload` | 0072979 |
@@ -34,7 +34,7 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 | Top's own size (planned) | about 8,300 cells (first estimate 10,000) | 8,347 cells | synthesis | not recorded |
 | Utilization | slices 52%, safety 54% | slice 52.9% on its frozen outline, 61.6% final; safety 64.4% final; the final figures fail the check (accepted up to 60% and 62%) | `make utilization-check` on the final databases of slice route 7 and safety route 11 | a20b6ad |
 | SLVT share | at most 25% of cells | at most 11.3% at any level synthesized; final cells: top 2.7% (top route 5), slice 20.3% (slice route 5), safety partition 4.8% (safety route 7) | `make slvt-check-dry`, `make slvt-check` | 0072979, ab44a9a, 966ae54 |
-| Static drop in the top | 1.5% per rail, sensor 1% (VDDS drop plus VSS rise) | VDD passes, VSS 1.5037% (open, at the safety partition's centre; 2.58% in top route 8); sensor 0.671% (VDDS 0.661 mV plus VSS 4.037 mV) | top route 14, full `signoff run` and `make sensor-supply-check` | 3c12d99 |
+| Static drop in the top | 1.5% per rail, sensor 1% (VDDS drop plus VSS rise) | VDD 1.35%, VSS 1.31%, VDDS 0.08% (VSS 1.5037% in top route 14, before the VDDS strap moved); sensor not measured on top route 15 (0.671% in top route 14: VDDS 0.661 mV plus VSS 4.037 mV) | top route 15, full `signoff run` and `make sensor-supply-check` | d154a5a |
 | Sensor keep-out | no cell in the halo, no signal below M7 over the sensor | no cell in the halo; 12 signal nets on M1 to M6 over the halo's west strip, the ECO stage's nets (open; 23 in top route 8) | `make keepout-check` (top route 14) | 3c12d99 |
 | Reset | no control output unknown after reset | none unknown in the four-state simulation of the final netlists | `make reset-x-check` (top route 5, slice route 3, safety route 3) | 0072979 |
 | Static drop in the safety partition | 0.5% per rail | 0.38% VDD, 0.31% VSS | safety route 11, full `signoff run` | 460f62c |
@@ -51,11 +51,11 @@ The top's power in the sustained workload is 16.75 mW (top route 8), the safety 
 
 ## Status
 
-This checkout holds the specification, the RTL at full size (frozen, with one change since: the compare results' second register stage, run record *Slice compare 3*), the testbenches and reference model, the protocol models, the constraints, and the flow from synthesis through clock trees, routing, an ECO stage, the final database and GDS, with scan chains stitched at every level. `make signoff` builds every level and runs its full `signoff run` and the project's checks. Its parts ran from a clean checkout in one `build/` (slice route 7, safety route 11, top route 14; the slice took 3.8 hours, the safety partition 1.0 hour and the top 2.0 hours, each with its ECO stage), though the top was built and signed off by its own targets rather than one `make signoff` call. The slice and the safety partition sign off (SIGNOFF PASS), the slice with every figure of slice ECO 2 repeated exactly. The top ends SIGNOFF FAIL with setup and hold met. Nothing is signed off as a whole.
+This checkout holds the specification, the RTL at full size (frozen, with one change since: the compare results' second register stage, run record *Slice compare 3*), the testbenches and reference model, the protocol models, the constraints, and the flow from synthesis through clock trees, routing, an ECO stage, the final database and GDS, with scan chains stitched at every level. `make signoff` builds every level and runs its full `signoff run` and the project's checks. Its parts ran from committed files in one `build/` (slice route 7 and safety route 11 from a clean checkout, top route 15 on their views; the slice took 3.8 hours, the safety partition 1.0 hour and the top about 2.0 hours, each with its ECO stage), though the top was built and signed off by its own targets rather than one `make signoff` call. The slice and the safety partition sign off (SIGNOFF PASS), the slice with every figure of slice ECO 2 repeated exactly. The top ends SIGNOFF OPEN with setup, hold, routing, LVS and drop met, and slew and DRC open. Nothing is signed off as a whole.
 
 Closed: the specification and interface document, the review table (with a fresh review of the changed partition trees), the link and pipeline models, the RTL of every unit at full size and its freeze, the compare results' second register stage with its budgets (a mismatch reaches `fault_*` in 6 cycles at D = 1, inside the requirement's 7), the top-level testbench and the benches of the safety partition and the slice alone, the reference model, constraints by level and mode, the flow through placement at every level with scan chains stitched and simulated, the clock-tree, routing, ECO, final and GDS stages, the partitions' detailed routes with no marker, both partitions' register spread within 40 ps (slice 35.8 ps, safety 38.5 ps on extracted wires), the slice's slew limits, the safety partition's routing and static drop (0.38%/0.33%), the partitions' clock pins, DRC, LVS, equivalence, gate-level simulation, the slice's die-area goal, the top's clock trunk, grid and bump plan, the scan ports' functional-mode exception with its netlist proof, flat timing across the levels on the final data of top route 5, and the project's own sign-off-stage checks with their bad inputs.
 
-Open (each in `tb/pending`): at the top (top route 14), the ECO stage's route leaves 55 router markers and 3 LVS shorts in the sensor halo's west strip, which its incremental route does not keep closed (12 nets fail the keep-out check there), and its repair leaves 74 slew pins, most on the feedthrough band where its new buffers cannot reach M7; the VSS drop misses by 0.0037 points at the safety partition's centre; DRC is open as a limit of the `signoff` command; flat timing misses setup by 8.5 ps on 2 endpoints and misses partition budgets whose reference is unreviewed; and the utilization check fails on both partitions (61.6% and 64.4%).
+Open (each in `tb/pending`): at the top (top route 15), 16 pins over the slew limit at SS, six on the feedthrough (three stage 2 D pins of a flop column that the floorplan displaced, and spans that detour) and ten on channel nets whose routes detour far beyond their pins' spread, which the ECO stage's repair does not reach; DRC is open as a limit of the `signoff` command; the project's keep-out check found 12 ECO nets over the sensor halo in top route 14 and has not run on top route 15, whose ECO route left no marker there; flat timing misses setup by 8.5 ps on 2 endpoints and misses partition budgets whose reference is unreviewed (top route 14); and the utilization check fails on both partitions (61.6% and 64.4%).
 
 Hand-off: `make handoff` builds the views that chip integration takes (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level, and the sensor's views) into `build/handoff`, and `doc/integration.rst` tells an integrator how to use them. The exit criteria's current figures are in `runs/handoff-1.rst`: the sensor's configuration interface closes against its Liberty at SS and FF (hold at FF 58.2 ps the least), its rail is at 0.301% and the feedthrough passes, while the sensor keep-out and the flat partition budgets fail (top route 5).
 
