@@ -116,12 +116,38 @@ off in each of them.
 The top
 -------
 
-The top's part of the run started once both partitions had signed off. Its
-figures are added here when its stages and its full run have ended; until
-then the top's figures in the README remain those of top route 15.
+The top's part of the run started once both partitions had signed off, and
+had not ended when this record was written: its global route stage was
+still running after four hours, so the top has no figure from this run and
+its README figures remain those of top route 15.
+
+Its stages to the clock tree took 7, 8, 91, 59, 72 and 109 s (synthesis to
+clock tree) and read setup +7.3 ps at SS and hold +17.2 ps at SS after the
+tree. On the global route's parasitics it then read setup -116.6 ps at SS
+(``u_boundary.u_feed2/slice_test_initiator[1]`` to ``u_slice2``) and hold
+-121.0 ps (``cfg_rt_data[1]`` to ``u_boundary.u_feed2/slice_cfg_rt_data[1]``
+at FF). On the worst setup path the trunk node's wire (one BUFx24 driving
+12 delay-cell heads over 570 um of M6 and M7 guides, pins spread over a
+438 um box) and the balance delay cells behind it put the launching feed
+register at 782.8 ps and slice 2's clock pin at 292.6 ps. Repair took setup
+to +2.7 ps and the first hold pass to +10.0 ps with 868 buffers, but the
+second hold pass (plain buffers, input paths included) started from 1,140
+endpoints at -74.8 ps, ended at -7.5 ps with 0.6% more area, and its
+legalization moved every one of 24,528 cells (27% more wire length). The
+stage was still in its later passes when the record was written.
+
+A trial top built at the same time in its own build folder, on copies of
+this run's partition databases, with the feedthrough's flops placed in bit
+order (the floorplan that top route 15's trial had taken back after RSZ-3009),
+passed the same global route stage: setup +12.2 ps at SS and hold +10.0 ps
+at FF at its end, 1,284 buffers in the second hold pass, 3% more wire length
+in its legalization and 20,166 cells, with every feedthrough flop within
+1.242 um of its column. The trunk's guides were the same as the release
+run's within 40 um. Why the two placements part so far at global route has
+not been traced, and the trial was not routed.
 
 The project's checks
 --------------------
 
-``make project-checks`` runs after the top's full run and has not ended
-yet.
+``make project-checks`` runs after the top's full run and did not run in
+this record's time.
