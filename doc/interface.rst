@@ -59,7 +59,9 @@ Clocks and resets
      - async
      - south
      - Asserted asynchronously, released on ``ring_clk``. Paths bounded to one
-       ring period.
+       ring period. Packets on ``ring_in`` at the first two ``ring_clk`` edges
+       after ``ring_rst_n`` rises are ignored without an answer. From the third
+       edge on they are handled normally.
 
 Initiator and target ports
 --------------------------
@@ -410,12 +412,13 @@ where its domain says otherwise.
    * - fabric command
      - A write is handed to the fabric by the four-phase handshake, and the
        node is busy until the fabric has applied it. The state it sets lives in
-       the fabric and is cleared by ``rst_n``. A read returns the ring-side copy
-       of the last value written.
+       the fabric and is cleared by ``rst_n``. A read of an RW register returns
+       the ring-side copy of the last value written. A W register reads 0.
    * - fabric snapshot
-     - A read returns a copy of fabric state refreshed continuously, a few
-       ring cycles old. The ring reset clears the copy in nodes 1 to 5 until
-       the next refresh.
+     - A read returns a copy of fabric state refreshed continuously, at most
+       9 ring cycles old when the node answers. The ring reset clears the copy
+       in nodes 1 to 5 until the next refresh, at most 8 ring cycles after
+       ``ring_rst_n`` rises.
 
 Each node has ``ID`` at index 0x000, read-only, equal to 0x5358_0000 plus the
 node id.
@@ -555,15 +558,19 @@ Node 1, safety partition
      - RW
      - [0] enable, [15:8] interval in fabric cycles (below 8 acts as 8). Issues
        test beats with the last ``INJECT``'s flip settings while the pattern index
-       walks from 0 up and wraps after 63. A write restarts the walk at 0. A beat
-       is never issued while the previous one's window is open, so a short
-       interval gives one beat per window.
+       walks from 0 up and wraps after 63. A write restarts the walk at 0 and
+       the interval, so its first beat goes as soon as no window is open. The
+       interval counts from the previous test beat, ``INJECT`` beats included.
+       A waiting ``INJECT`` issues its beat before the next automatic one. A
+       beat is never issued while the previous one's window is open, so a
+       short interval gives one beat per window.
      - 0
      - fabric command
    * - 0x00A
      - ``INJECT_STATUS``
      - R
-     - [7:0] test beats issued, [15:8] bits proven, [23:16] self-test failures
+     - [7:0] test beats issued, [15:8] proofs (a bit proven twice counts
+       twice), [23:16] self-test failures
        (all wrap), [24] a test beat is in flight
      - 0
      - fabric snapshot
@@ -634,8 +641,10 @@ Nodes 2 to 5, slices
    * - 0x001
      - ``STATUS``
      - R
-     - Counts, each 8 bits and wrapping: [7:0] entries corrected by the
-       primary's scrubber, [15:8] cycles with a route error in the primary,
+     - Counts, each 8 bits and wrapping: [7:0] entries whose corrected word
+       the primary's scrubber wrote back (a wrong ``cw[12]`` alone counts, and
+       a write-back cancelled by a configuration write does not), [15:8]
+       cycles with a route error in the primary,
        [23:16] cycles with ``cmp_flag`` set, [31:24] cycles with a credit error in
        the primary. The counters are cleared by ``rst_n``.
      - 0
@@ -746,9 +755,9 @@ Both copies of a slice present the same 337-bit word to the comparator.
      - ``route_error`` pulse
 
 Target j's group is ``[78j+77:78j]``. Its lane bits are compared only in a cycle
-in which either copy's egress valid for j is set. For example, bit 17 is data
-bit 17 of target 0's lane, bit 155 is target 1's test tag and bit 318 is the
-grant of initiator 1 to target 1.
+in which either copy's egress valid for j is set, the shadow's valid taken
+after the flips. For example, bit 17 is data bit 17 of target 0's lane, bit
+155 is target 1's test tag and bit 318 is the grant of initiator 1 to target 1.
 
 Each slice drives ``cmp_flag`` from its register one cycle after the compare.
 ``cmp_exact``, ``cmp_test`` and ``cmp_syndrome`` pass a second register and
@@ -784,7 +793,100 @@ test tags (bits 77, 155, 233 and 311) is set. The announced flip inverts bit
 ``flip_index`` of the shadow's word when ``flip_enable`` is set, and makes the
 cycle tagged. The extra flip inverts bit ``flip_extra_index`` when
 ``flip_extra_enable`` is set, whether or not the announced flip is. An index
-above 336 flips nothing.
+above 336 flips nothing. With ``flip_enable`` set the cycle is still tagged,
+so the window ends as a self-test failure.
+
+Slice partition ports
+=====================
+
+The slice partition ``sxb_slice`` is handed over on its own. Its ports are on
+``clk``, except ``ring_rst_n`` and the ring packet ports, which are on
+``ring_clk``. In the bundled buses initiator i is at ``in_valid[i]``,
+``in_dest[6i+5:6i]`` (carrying its ``hdr[15:10]``), ``in_lane[76i+75:76i]``
+and ``ini_credit[i]``, and target j at ``in_tgt_credit[j]``, ``out_valid[j]``
+and ``out_lane[76j+75:76j]``. Each lane is in the order given under Lanes and
+header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``ring_clk``
+     - in
+     - 1, 1
+     - Fabric and ring clocks
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - 1, 1
+     - Fabric and ring resets, active low, taken synchronously
+   * - ``slice_id``
+     - in
+     - 2
+     - k for slice k, which makes the ring node id 2 + k
+   * - ``in_valid``, ``in_dest``, ``in_lane``
+     - in
+     - 4, 24, 304
+     - Initiator beats (valid, destination index and lane)
+   * - ``in_tgt_credit``
+     - in
+     - 4
+     - Target credit pulses
+   * - ``cfg_rt_we``, ``cfg_rt_addr``, ``cfg_rt_data``
+     - in
+     - 1, 6, 13
+     - Route entry write (entry index and raw codeword) to both copies
+   * - ``link_enable``, ``inject_enable``
+     - in
+     - 1, 1
+     - Node 0's ``LINK`` bits as the fabric holds them
+   * - ``test_valid``, ``test_initiator``, ``test_dest``, ``test_lane``
+     - in
+     - 1, 2, 6, 76
+     - Test beat, valid for one cycle
+   * - ``flip_enable``, ``flip_index``, ``flip_extra_enable``,
+       ``flip_extra_index``
+     - in
+     - 1, 9, 1, 9
+     - Flip settings, as under Compared word. They are registered in the
+       slice, so a compare uses the settings on the pins in the cycle before
+       it.
+   * - ``out_valid``, ``out_lane``
+     - out
+     - 4, 304
+     - Egress register. ``out_valid`` marks traffic beats only, and
+       ``out_lane`` also shows test beats.
+   * - ``ini_credit``
+     - out
+     - 4
+     - Initiator credit pulses
+   * - ``cmp_flag``, ``cmp_exact``, ``cmp_test``, ``cmp_syndrome``
+     - out
+     - 1, 1, 1, 22
+     - Compare results, as under Compared word
+   * - ``route_error``, ``credit_error``
+     - out
+     - 1, 1
+     - The primary's error pulses (fault bits 2 and 4)
+   * - ``ring_in_valid``, ``ring_in_write``, ``ring_in_ack``, ``ring_in_addr``,
+       ``ring_in_data``
+     - in
+     - 1, 1, 1, 16, 32
+     - Ring packet from the previous node
+   * - ``ring_out_valid``, ``ring_out_write``, ``ring_out_ack``,
+       ``ring_out_addr``, ``ring_out_data``
+     - out
+     - 1, 1, 1, 16, 32
+     - Ring packet to the next node, one ``ring_clk`` stage later
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 12, 12
+     - Scan, one chain per bit
+
+A beat on ``in_valid`` in cycle 0 is on ``out_valid`` in cycle 4.
 
 Fault bits
 ==========
@@ -824,6 +926,12 @@ safety partition and cleared by ``rst_n``.
 A lockstep mismatch sets ``fault_status[0]`` D+5 cycles after the primary beat
 leaves its slice, where D is ``SHADOW_DELAY``. That is 6 cycles at D = 1, and
 the requirement allows 7. A mismatch in a self-test cycle takes the same time.
+A self-test failure found in the compare that closes the window sets
+``fault_status[1]`` D+6 cycles after the test beat leaves its slice, one cycle
+after bit 0 would be. When some slice never shows ``cmp_test``, bit 1 is set
+3 cycles after the window's last cycle. Bits 2 and 4 are on ``fault_status``
+6 cycles after the beat or target credit that causes them is on the pins.
+Bit 3 is on it 5 cycles after the slices' registered outputs differ.
 
 Mismatch log record
 ===================
@@ -835,8 +943,9 @@ Mismatch log record
    * - Bits
      - Content
    * - ``[127:96]``
-     - Fabric cycle count when the record was written (cleared by ``rst_n``,
-       wraps)
+     - Fabric cycle count when the record was written (wraps). Its origin is
+       not defined, and the difference between two records counts fabric
+       cycles.
    * - ``[95:94]``
      - Zero
    * - ``[93]``
@@ -934,7 +1043,8 @@ toggle differs from ``rd_ack``, and then sets ``rd_ack`` to the toggle and
 counts the reading.
 
 Our simulation model of the macro produces readings that a test can predict.
-With n the number of readings it has taken, the voltage code is
+With n the number of readings taken before this one since power-up (the first
+reading has n = 0), the voltage code is
 600 + ``cfg_data[7:4]`` + ``n[3:0]`` and the temperature code is
 300 + ``cfg_data[11:8]`` + ``n[7:4]``.
 
@@ -957,8 +1067,10 @@ Where requests meet
        while the test slot is taken or another test beat sits in the slice
        input register
      - The test beat is ignored.
-   * - A test beat that has waited 48 cycles in the test slot
-     - It is discarded, in every slice and copy alike.
+   * - A test beat kept waiting in the test slot
+     - A test beat can be granted in any of its first 48 cycles in the test
+       slot. One not granted by then is discarded on the edge that ends its
+       48th cycle, in every slice and copy alike.
    * - A configuration write to the entry that the scrubber has read and not
        yet written back (on the edge that registers the read, the edge that
        registers the correction or the write-back edge)

@@ -263,8 +263,9 @@ interface. Fabric state (route tables, ``link_enable``, credits, fault status,
 log) is untouched and traffic continues through it. A command in the middle
 of its four-phase handshake completes or never starts (see Configuration
 ring). The sensor macro has no reset pin and keeps its configuration, while
-``SENSOR_CFG`` reads 0 until it is written again. A ring packet in the first
-ring cycle after the reset is handled normally.
+``SENSOR_CFG`` reads 0 until it is written again. Packets on ``ring_in`` at
+the first two ``ring_clk`` edges after ``ring_rst_n`` rises are ignored without
+an answer. From the third edge on they are handled normally.
 
 Route table
 ===========
@@ -430,9 +431,10 @@ are injected into the comparator to show that it detects them.
 The injector takes a pattern from its 64-entry table (initiator, header index
 and one 76-bit lane) and broadcasts it to all four slices in the same cycle.
 A slice takes it into the input slot of the pattern's initiator only when that
-initiator carries no beat in the same cycle, its input buffer is empty, no
-other test beat is in the slice input register or the test slot, and
-``inject_enable`` is set. Otherwise the beat is ignored,
+initiator carries no beat in the same cycle, its input buffer holds no entry
+(a beat still in the slice input register does not count), no other test beat
+is in the slice input register or the test slot, and ``inject_enable`` is set
+at the slice's input in that cycle. Otherwise the beat is ignored,
 identically in all slices and copies. An accepted test beat is looked up like
 traffic (an invalid or uncorrectable route discards it silently, with no
 credit and no route error), waits in the test slot, is granted as described
@@ -501,7 +503,8 @@ failed in ``INJECT_STATUS`` and raises no fault, so self-test can run under
 full load. A beat without the announced flip always keeps its window open for
 the full 64 cycles.
 
-A test beat that has waited 48 cycles in the test slot is discarded there, in
+A test beat can be granted in any of its first 48 cycles in the test slot.
+One not granted by then is discarded on the edge that ends its 48th cycle, in
 every slice and copy alike. A beat starved that long by traffic is therefore
 never compared after its window has closed, under the flip settings of the
 next beat.
@@ -559,9 +562,9 @@ defined order, so software that needs an order waits for the first node's busy
 bit to clear.
 
 The safety and slice nodes read fabric values through snapshot registers
-that a second handshake refreshes continuously, so a read returns a value a
-few ring cycles old. Node 0 synchronizes its two fabric status bits one by
-one.
+that a second handshake refreshes continuously, so a read returns a value at
+most 9 ring cycles old when the node answers. Node 0 synchronizes its two
+fabric status bits one by one.
 
 A reset of either domain in the middle of a command leaves the other with a
 completed or an unstarted command, never a half-applied one.
