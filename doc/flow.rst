@@ -1260,7 +1260,9 @@ assigned to a copy by its connections, not between fence outlines.
 It follows every bit of each slice's ``in_valid``, ``in_dest`` and
 ``in_tgt_credit`` back through buffers to its flop, which must lie in that
 slice's own ``top_slice_feed``, and forward to its loads, which must all be
-that slice's pins.
+that slice's pins. In the same way, the ``ring_rst_n`` pin of each slice and
+of the safety partition must come from a flop that drives no other
+partition.
 
 ``make flow-check-cases`` shows each check failing once on a bad input kept in
 ``tests/cases/``. It damages copies of the slice as ``make ci-flow`` leaves it
@@ -1277,6 +1279,9 @@ failure.
    * - ``merged_feed_copy.py``
      - copy check
      - slice 1 fed from slice 0's copy
+   * - ``merged_ring_reset.py``
+     - copy check
+     - every slice's ring reset taken from the safety partition's flop
    * - ``slice_shadow_near_primary.tcl``
      - floorplan check
      - ``copy_spacing``

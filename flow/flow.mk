@@ -258,6 +258,8 @@ flow-check-cases: pdn-sxb_safety synth-sxb_top
 	@mkdir -p $(CASES)
 	python3 tests/cases/merged_feed_copy.py build/sxb_top/synth.v $(CASES)/merged_feed_copy.v
 	$(call expect_failure,python3 flow/checks/copy_check.py $(CASES)/merged_feed_copy.v,merged_feed_copy,not u_feed1)
+	python3 tests/cases/merged_ring_reset.py build/sxb_top/synth.v $(CASES)/merged_ring_reset.v
+	$(call expect_failure,python3 flow/checks/copy_check.py $(CASES)/merged_ring_reset.v,merged_ring_reset,comes from one flop)
 	$(call damage,build/sxb_slice/place.odb,slice_shadow_near_primary)
 	$(call expect_failure,LEVEL=sxb_slice DB=$(CASES)/slice_shadow_near_primary.odb $(OPENROAD) -no_init -exit flow/checks/floorplan_check.tcl,slice_shadow_near_primary,FAIL copy_spacing)
 	$(call damage,build/sxb_slice/place.odb,slice_pins_swapped)

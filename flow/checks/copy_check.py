@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Per-slice copies at the top: every bit of each slice's valid, destination and target-credit
+"""Per-partition copies at the top: every bit of each slice's valid, destination and target-credit
 inputs comes from its own flop in that slice's top_slice_feed, four separate flops per bit, and
-each flop drives nothing but its own slice (through buffers and inverters)."""
+the ring reset of each slice and of the safety partition comes from a flop of its own. Each of
+these flops drives nothing but its own partition (through buffers and inverters)."""
 
 import argparse
 import glob
@@ -14,6 +15,7 @@ import tempfile
 
 COPIED_PORTS = {"in_valid": 4, "in_dest": 24, "in_tgt_credit": 4}
 SLICES = 4
+RING_RESET_PARTITIONS = [f"u_slice{index}" for index in range(SLICES)] + ["u_safety"]
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 FLOP = re.compile(r"^(DFF|SDF)")
 
@@ -111,11 +113,33 @@ def main():
         if len(flops) != SLICES:
             misses.append(f"{port}[{index}] has {len(flops)} flops for {SLICES} slices")
 
+    # Ring reset copies
+    ring_flops = {}
+    for partition in RING_RESET_PARTITIONS:
+        if partition not in cells:
+            misses.append(f"{partition} missing")
+            continue
+        bits = cells[partition]["connections"].get("ring_rst_n", [])
+        if len(bits) != 1:
+            misses.append(f"{partition}.ring_rst_n has {len(bits)} bits, not 1")
+            continue
+        flop, qn = source_flop(bits[0])
+        if flop is None:
+            misses.append(f"{partition}.ring_rst_n is not driven by a flop")
+            continue
+        ring_flops.setdefault(flop, []).append(partition)
+        strangers = [f"{name}.{pin}" for name, pin, _ in final_loads(qn) if name != partition]
+        if strangers:
+            misses.append(f"{flop} drives {len(strangers)} loads outside {partition}: {strangers[:3]}")
+    for flop, partitions in sorted(ring_flops.items()):
+        if len(partitions) > 1:
+            misses.append(f"ring_rst_n of {' '.join(partitions)} comes from one flop, {flop}")
+
     checked = sum(COPIED_PORTS.values()) * SLICES
     for miss in misses[:20]:
         print(f"FAIL {miss}")
     print(f"{'PASS' if not misses else 'FAIL'} copy check of {arguments.netlist}: "
-          f"{checked} slice inputs, {len(misses)} misses")
+          f"{checked} slice inputs and {len(RING_RESET_PARTITIONS)} ring resets, {len(misses)} misses")
     return 1 if misses else 0
 
 
