@@ -89,6 +89,12 @@ merge them). At the top, each ``top_slice_feed`` instance stays whole, so
 that its copies of valid, destination and target credits are not merged into
 one register for all four slices.
 
+The top's registered reset copies are kept as well: ``top_rst_n``,
+``agree_rst_n`` and ``safety_rst_n`` of the fabric reset, and one ring reset
+flop for each partition (``slice_ring_rst_n[3:0]`` and ``safety_ring_rst_n``).
+Synthesis would otherwise merge the five ring reset registers into one flop
+that drives every partition.
+
 Cell counts are counted as sign-off's size figure does: every cell of the
 netlist but buffers, ties and macros.
 

@@ -51,12 +51,16 @@ switch $level {
 }
 
 # The top's registered reset copies are equal registers, which synthesis would merge into one
-# flop driving every unit across the die
+# flop driving every unit across the die. The slices' ring reset register is split into one flop
+# per bit before it is kept, since synthesis merges equal bits of one kept register.
 if {$level eq "sxb_top"} {
   yosys proc
-  setattr -set keep 1 sxb_top/w:top_rst_n sxb_top/w:agree_rst_n sxb_top/w:safety_rst_n %u %u %ci1 t:\$dff %i
-  if {[tee -q -s result.string select -count sxb_top/a:keep t:\$dff %i] == 0} {
-    error "reset copies not found"
+  foreach copy {top_rst_n agree_rst_n safety_rst_n slice_ring_rst_n safety_ring_rst_n} {
+    splitcells sxb_top/w:$copy %ci1 t:\$dff %i
+    if {[lindex [tee -q -s result.string select -count sxb_top/w:$copy %ci1 t:\$dff %i] 0] == 0} {
+      error "reset copy $copy not found"
+    }
+    setattr -set keep 1 sxb_top/w:$copy %ci1 t:\$dff %i
   }
 }
 
