@@ -1049,8 +1049,19 @@ the inversion, over all 128 edges of the window, the first flop of each of the
 level's own chains after one edge and its last flop with ``scan_out``, and
 the netlist holds as many scan flops as the chain list.
 
+``make scan-shift-check`` shifts every level in the same way on its final
+database (``build/<level>/final.odb``, the one that its full ``signoff run``
+judged), and ``make signoff`` runs it among the project checks
+(``scan-shift-check-dry`` shifts the flow's databases of ``CHECK_STAGE``). The chain
+lists stay the placement stage's. The slice's clock tree stage stitches each
+chain again leaf by leaf but keeps its clock, length, first and last flop,
+which is all that a list holds, and the later stages change only buffers and
+cell sizes. A chain that is cut or reordered after placement therefore fails
+the shift.
+
 ``make scan-check-cases`` damages stitched databases and expects each check to
-fail.
+fail, and ``make scan-shift-case`` does the same on the safety partition's
+final database.
 
 .. list-table::
    :header-rows: 1
@@ -1063,7 +1074,7 @@ fail.
      - floorplan check
      - ``scan_sync``: ``scan_out[0]`` taken from a first stage
    * - ``safety_chains_crossed.tcl``
-     - shift simulation
+     - shift simulation, placed and final
      - ``scan_out``: chains 0 and 1 swap their tails
 
 Not yet covered
@@ -1072,9 +1083,6 @@ Not yet covered
 * The flow's own timer passes no clock edge through a clock gate whose test
   enable is held high, so in the shift mode it leaves the gated flops
   untimed. Sign-off times them.
-* The shift simulation has run on the placed databases of all three levels
-  and on the safety partition after its clock tree, not yet on a routed
-  netlist.
 
 Placement
 =========
@@ -1521,7 +1529,7 @@ Project checks
 ==============
 
 The signoff command judges each level on its own. What it does not measure
-is covered by eight scripts of our own in ``flow/checks/``, run from
+is covered by nine scripts of our own in ``flow/checks/``, run from
 ``flow/checks.mk``. Each prints one ``PASS`` or ``FAIL`` line per rule and
 exits non-zero on any miss. A missing file, an unreadable report, an empty
 result or a crash is a failure, never a pass.
@@ -1572,6 +1580,10 @@ targets and ``make project-checks-dry`` the dry ones.
      - The sensor's configuration pins meet the setup (300 ps) and hold
        (80 ps) of its Liberty on ``ring_clk`` at SS and FF, and its readings
        and toggle, launched 600 ps after ``sns_clk``, are captured in time
+   * - ``scan-shift-check``
+     - ``scan_shift.py``
+     - Every chain of each level shifts through its final database with the
+       length, first and last flop of its chain list
 
 Flat timing
 -----------

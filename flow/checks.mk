@@ -14,16 +14,20 @@ FLAT_CORNERS ?= SS FF
 # The dry targets read the flow's databases of this stage
 CHECK_STAGE ?= place
 
+SCAN_SHIFTS     := $(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),scan-shift-$(level))
+SCAN_SHIFTS_DRY := $(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),scan-shift-dry-$(level))
+
 .PHONY: project-checks project-checks-dry flat-timing flat-timing-dry reset-x-check reset-x-check-rtl \
   reset-x-check-dry utilization-check utilization-check-dry slvt-check slvt-check-dry sensor-supply-check \
   sensor-supply-dry keepout-check keepout-check-dry feedthrough-check feedthrough-check-dry own-check-cases \
   scan-port-check scan-port-check-dry sensor-interface-check sensor-interface-case \
-  correlation-check correlation-case layer-rc
+  correlation-check correlation-case layer-rc scan-shift-check scan-shift-check-dry scan-shift-case \
+  $(SCAN_SHIFTS) $(SCAN_SHIFTS_DRY)
 
 project-checks: flat-timing reset-x-check utilization-check slvt-check sensor-supply-check keepout-check \
-  feedthrough-check scan-port-check sensor-interface-check
+  feedthrough-check scan-port-check sensor-interface-check $(SCAN_SHIFTS)
 project-checks-dry: flat-timing-dry reset-x-check-rtl reset-x-check-dry utilization-check-dry slvt-check-dry \
-  sensor-supply-dry keepout-check-dry feedthrough-check-dry scan-port-check-dry
+  sensor-supply-dry keepout-check-dry feedthrough-check-dry scan-port-check-dry $(SCAN_SHIFTS_DRY)
 
 # Flat timing: one sta session for each mode and corner. Every session runs, and the target
 # fails after them if any failed.
@@ -145,6 +149,18 @@ scan-port-check-dry:
 	python3 flow/checks/scan_port_paths.py $(CHECK_TOP) \
 	  $(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),$(CHECK_OUT)/scan_ports/$(level).v)
 
+# Scan shift through every chain of each level, on the final database that its full signoff run
+# judged. The chain list is the placement stage's: the slice's clock tree stage restitches its
+# chains leaf by leaf but keeps each chain's clock, length, first and last flop, which is all that
+# the list holds, and the later stages change only buffers and cell sizes. A chain that no longer
+# matches its list fails.
+scan-shift-check: $(SCAN_SHIFTS)
+scan-shift-check-dry: $(SCAN_SHIFTS_DRY)
+$(SCAN_SHIFTS): scan-shift-%:
+	$(call scan_shift,$*,$(SCAN_SOURCE)/$*/final.odb,$(CHECK_OUT)/scan_shift/final/$*,$(if $(filter $*,$(CHECK_TOP)),$(PARTITION_CHAINS)))
+$(SCAN_SHIFTS_DRY): scan-shift-dry-%:
+	$(call scan_shift,$*,$(SCAN_SOURCE)/$*/$(CHECK_STAGE).odb,$(CHECK_OUT)/scan_shift/$(CHECK_STAGE)/$*,$(if $(filter $*,$(CHECK_TOP)),$(PARTITION_CHAINS)))
+
 # Setup slack on global-route parasitics against signoff's extracted figures, endpoint by
 # endpoint, for each level's grt.odb. A flow correlation, so it stays out of project-checks.
 # RC=platform repeats it with the platform's layer RC alone.
@@ -235,6 +251,12 @@ own-check-cases:
 	python3 tests/cases/top_scan_in_to_d.py $(OWN_CASES)/scan_sxb_top.v $(OWN_CASES)/top_scan_in_to_d.v
 	$(call own_failure,python3 flow/checks/scan_port_paths.py $(CHECK_TOP) $(OWN_CASES)/top_scan_in_to_d.v \
 	  $(foreach level,$(CHECK_PARTITIONS),$(OWN_CASES)/scan_$(level).v),top_scan_in_to_d,pin D takes the scan data)
+
+# Two chains of the safety partition's final database that swap their tails must fail the shift
+scan-shift-case:
+	@mkdir -p $(OWN_CASES)
+	$(call own_damage,$(SCAN_SOURCE)/sxb_safety/final.odb,safety_chains_crossed)
+	$(call own_failure,$(call scan_shift,sxb_safety,$(OWN_CASES)/safety_chains_crossed.odb,$(OWN_CASES)/safety_chains_crossed),safety_chains_crossed,FAIL scan_out)
 
 # A sensor whose readings come 5,600 ps after its clock edge must fail the interface check
 sensor-interface-case:

@@ -38,7 +38,7 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 | Sensor keep-out | no cell in the halo, no signal below M7 over the sensor | no cell in the halo; 12 signal nets on M1 to M6 over the halo's west strip, the ECO stage's nets (open; 23 in top route 8) | `make keepout-check` (top route 14) | 3c12d99 |
 | Reset | no control output unknown after reset | none unknown in the four-state simulation of the final netlists | `make reset-x-check` (top route 5, slice route 3, safety route 3) | 0072979 |
 | Static drop in the safety partition | 0.5% per rail | 0.38% VDD, 0.31% VSS | release run 1, full `signoff run` (the same in safety route 11) | 9ec6bc6 |
-| Scan | chains of at most about 1,000 flops, one clock each | slice 11 x 953 to 987 and 86, safety 3 x 475 to 478 and 478, top 5 x 744 and 180; every chain shifts in simulation on the final netlists: the slice's and the safety partition's alone (slice route 3, safety route 3), and all 58 chains of the top with the partitions in it (top route 5) | `make scan-check-<level>` (`SCAN_STAGE=final`) | 33c02be, 1aa9e08, 0072979 |
+| Scan | chains of at most about 1,000 flops, one clock each | slice 11 x 953 to 987 and 86, safety 3 x 475 to 478 and 478, top 5 x 744 and 180; every chain shifts in simulation on the final netlists: the slice's and the safety partition's alone (slice route 3, safety route 3), and all 58 chains of the top with the partitions in it (top route 5) | `make scan-check-<level>` (`SCAN_STAGE=final`); `make signoff` runs the same shift on every level's final database (`make scan-shift-check`), which no release run has done yet | 33c02be, 1aa9e08, 0072979 |
 | Mutants caught | 26 of 30 and 14 of 20 per level | top 27 and 20, slice 29 and 19 (the old survivor on the flip settings now caught), safety 29 and 20 with its own bench (26 and 18 with the top bench alone, which is what a release counts) | `signoff --only mutants`, full runs of slice route 4 and safety route 5 | 0072979, 0b998ff, baf48da |
 | RTL freeze | outlines from the frozen RTL | declared; slice 270.000 x 51.300 um, safety 133.650 x 43.200 um, die 290.088 x 309.960 um (1.069:1) | specification, section RTL freeze and outlines | ac6f285 |
 | RTL coverage | 90% of lines and branches | 100% of lines and branches at every level | `signoff --only coverage` | 0072979, 33c02be, 1aa9e08 |
@@ -94,6 +94,6 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | `make signoff` | every level built and given its full `signoff run` (the partitions side by side, then the top), then `make project-checks` on those runs; it fails if any level is not signed off or any check fails |
 | `make floorplan-check`, `make netlist-check` | the project's own floorplan, scan-chain and netlist-copy checks |
 | `make scan-check-<level>` | shifts every scan chain of a level in Icarus Verilog |
-| `make project-checks`, `make project-checks-dry` | flat timing, four-state reset, utilization, SLVT share, sensor supply and keep-out, feedthrough, the proof behind the scan ports' false path (`scan-port-check`) and the sensor's configuration and reading interface (`sensor-interface-check`, full runs only), on the full sign-off runs or on the flow's databases |
+| `make project-checks`, `make project-checks-dry` | flat timing, four-state reset, utilization, SLVT share, sensor supply and keep-out, feedthrough, the proof behind the scan ports' false path (`scan-port-check`), the scan shift of every chain of every level (`scan-shift-check`) and the sensor's configuration and reading interface (`sensor-interface-check`, full runs only), on the full sign-off runs and final databases or on the flow's databases |
 | `make bumps`, `make bumps-check` | the top's bump list for sign-off's drop analysis, and its comparison with the configuration |
-| `make flow-check-cases`, `make scan-check-cases`, `make own-check-cases`, `make bumps-check-case`, `make sensor-interface-case` | show each own check failing on its bad input (all but the first need built databases or the top's full run and run outside CI) |
+| `make flow-check-cases`, `make scan-check-cases`, `make scan-shift-case`, `make own-check-cases`, `make bumps-check-case`, `make sensor-interface-case` | show each own check failing on its bad input (all but the first need built databases or the top's full run and run outside CI) |
