@@ -113,15 +113,20 @@ reason = "test_mode selects a reset synchronizer's bypass; the safety partition 
 # beside it is held stable from before the request rises until after the acknowledge falls
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.acknowledge_fabric", "u_ring_node.request_pattern", "u_ring_node.request_ring", "u_ring_node.snapshot_acknowledge_fabric", "u_ring_node.snapshot_request_ring"]
+from = ["u_ring_node.acknowledge_fabric", "u_ring_node.request_ring", "u_ring_node.snapshot_acknowledge_fabric", "u_ring_node.snapshot_request_ring"]
 reason = "four-phase request and acknowledge between the ring and the fabric, two-flop sxb_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.snapshot_fabric", "proven_word", "log_record"]
-reason = "fabric status, proven bits and log words published as a snapshot held while the snapshot request is high, captured on the synchronized acknowledge"
+from = ["u_ring_node.snapshot_fabric"]
+reason = "fabric status published as a snapshot held while the snapshot request is high, captured on the synchronized snapshot acknowledge"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.request_kind", "u_ring_node.request_data"]
-reason = "ring command held while its request is high, copied into the fabric on the synchronized request"
+from = ["u_ring_node.request_kind", "u_ring_node.request_data", "u_ring_node.request_pattern"]
+reason = "ring command and its pattern word held while the command request is high, copied into the fabric on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["proven_word", "log_record"]
+reason = "proven word and log record loaded in the fabric by a PROVEN_SELECT or LOG_SELECT command before it is acknowledged and held until the next one, captured on the ring side when the synchronized command acknowledge completes the handshake"
