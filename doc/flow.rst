@@ -1051,13 +1051,14 @@ the netlist holds as many scan flops as the chain list.
 
 ``make scan-shift-check`` shifts every level in the same way on its final
 database (``build/<level>/final.odb``, the one that its full ``signoff run``
-judged), and ``make signoff`` runs it among the project checks
-(``scan-shift-check-dry`` shifts the flow's databases of ``CHECK_STAGE``). The chain
-lists stay the placement stage's. The slice's clock tree stage stitches each
-chain again leaf by leaf but keeps its clock, length, first and last flop,
-which is all that a list holds, and the later stages change only buffers and
-cell sizes. A chain that is cut or reordered after placement therefore fails
-the shift.
+judged), and ``make signoff`` runs it among the project checks.
+``scan-shift-check-dry`` shifts the flow's databases of ``CHECK_STAGE``
+instead. The chain lists stay the placement stage's. The slice's clock tree
+stage stitches each chain again leaf by leaf but keeps its clock, length,
+first and last flop, which is all that a list holds, and the later stages
+change only buffers and cell sizes. A chain that is cut after placement, or
+joined to another, or that no longer starts or ends on its listed flops,
+therefore fails the shift.
 
 ``make scan-check-cases`` damages stitched databases and expects each check to
 fail, and ``make scan-shift-case`` does the same on the safety partition's
