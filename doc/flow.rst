@@ -89,6 +89,12 @@ merge them). At the top, each ``top_slice_feed`` instance stays whole, so
 that its copies of valid, destination and target credits are not merged into
 one register for all four slices.
 
+The top's registered reset copies are kept as well: ``top_rst_n``,
+``agree_rst_n`` and ``safety_rst_n`` of the fabric reset, and one ring reset
+flop for each partition (``slice_ring_rst_n[3:0]`` and ``safety_ring_rst_n``).
+Synthesis would otherwise merge the five ring reset registers into one flop
+that drives every partition.
+
 Cell counts are counted as sign-off's size figure does: every cell of the
 netlist but buffers, ties and macros.
 
@@ -1043,8 +1049,20 @@ the inversion, over all 128 edges of the window, the first flop of each of the
 level's own chains after one edge and its last flop with ``scan_out``, and
 the netlist holds as many scan flops as the chain list.
 
+``make scan-shift-check`` shifts every level in the same way on its final
+database (``build/<level>/final.odb``, the one that its full ``signoff run``
+judged), and ``make signoff`` runs it among the project checks.
+``scan-shift-check-dry`` shifts the flow's databases of ``CHECK_STAGE``
+instead. The chain lists stay the placement stage's. The slice's clock tree
+stage stitches each chain again leaf by leaf but keeps its clock, length,
+first and last flop, which is all that a list holds, and the later stages
+change only buffers and cell sizes. A chain that is cut after placement, or
+joined to another, or that no longer starts or ends on its listed flops,
+therefore fails the shift.
+
 ``make scan-check-cases`` damages stitched databases and expects each check to
-fail.
+fail, and ``make scan-shift-case`` does the same on the safety partition's
+final database.
 
 .. list-table::
    :header-rows: 1
@@ -1057,7 +1075,7 @@ fail.
      - floorplan check
      - ``scan_sync``: ``scan_out[0]`` taken from a first stage
    * - ``safety_chains_crossed.tcl``
-     - shift simulation
+     - shift simulation, placed and final
      - ``scan_out``: chains 0 and 1 swap their tails
 
 Not yet covered
@@ -1066,9 +1084,6 @@ Not yet covered
 * The flow's own timer passes no clock edge through a clock gate whose test
   enable is held high, so in the shift mode it leaves the gated flops
   untimed. Sign-off times them.
-* The shift simulation has run on the placed databases of all three levels
-  and on the safety partition after its clock tree, not yet on a routed
-  netlist.
 
 Placement
 =========
@@ -1260,7 +1275,9 @@ assigned to a copy by its connections, not between fence outlines.
 It follows every bit of each slice's ``in_valid``, ``in_dest`` and
 ``in_tgt_credit`` back through buffers to its flop, which must lie in that
 slice's own ``top_slice_feed``, and forward to its loads, which must all be
-that slice's pins.
+that slice's pins. In the same way, the ``ring_rst_n`` pin of each slice and
+of the safety partition must come from a flop that drives no other
+partition.
 
 ``make flow-check-cases`` shows each check failing once on a bad input kept in
 ``tests/cases/``. It damages copies of the slice as ``make ci-flow`` leaves it
@@ -1277,6 +1294,9 @@ failure.
    * - ``merged_feed_copy.py``
      - copy check
      - slice 1 fed from slice 0's copy
+   * - ``merged_ring_reset.py``
+     - copy check
+     - every slice's ring reset taken from the safety partition's flop
    * - ``slice_shadow_near_primary.tcl``
      - floorplan check
      - ``copy_spacing``
@@ -1510,7 +1530,7 @@ Project checks
 ==============
 
 The signoff command judges each level on its own. What it does not measure
-is covered by eight scripts of our own in ``flow/checks/``, run from
+is covered by nine scripts of our own in ``flow/checks/``, run from
 ``flow/checks.mk``. Each prints one ``PASS`` or ``FAIL`` line per rule and
 exits non-zero on any miss. A missing file, an unreadable report, an empty
 result or a crash is a failure, never a pass.
@@ -1561,6 +1581,10 @@ targets and ``make project-checks-dry`` the dry ones.
      - The sensor's configuration pins meet the setup (300 ps) and hold
        (80 ps) of its Liberty on ``ring_clk`` at SS and FF, and its readings
        and toggle, launched 600 ps after ``sns_clk``, are captured in time
+   * - ``scan-shift-check``
+     - ``scan_shift.py``
+     - Every chain of each level shifts through its final database with the
+       length, first and last flop of its chain list
 
 Flat timing
 -----------
