@@ -247,6 +247,7 @@ module sxb_top (
   top_sensor_if u_sensor_if (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_sync_rst_n),
+    .fabric_rst_n   (top_rst_n),
     .cfg_we         (sensor_cfg_we),
     .cfg_data       (sensor_cfg_data),
     .rd_volt        (sensor_volt),
@@ -265,16 +266,12 @@ module sxb_top (
     .ring_out_data  (sensor_ring_data)
   );
 
-  // The macro samples cfg_we on every ring_clk edge, also the first one after
-  // power-up, when the interface's register still holds a random value. The
-  // asynchronously asserted ring reset holds the strobe low until then.
-  logic sensor_cfg_strobe;
-
-  assign sensor_cfg_strobe = sensor_cfg_we & ring_sync_rst_n;
-
+  // The configuration pins are driven by ring_clk registers alone. Any gate
+  // from a reset here would cut the strobe between edges, inside the macro's
+  // setup and hold window.
   vt_monitor u_sensor (
     .ring_clk  (ring_clk),
-    .cfg_we    (sensor_cfg_strobe),
+    .cfg_we    (sensor_cfg_we),
     .cfg_data  (sensor_cfg_data),
     .sns_clk   (sns_clk),
     .rd_volt   (sensor_volt),

@@ -85,6 +85,7 @@ module top_ring_node (
   logic        acknowledge_fabric;
   logic        capture;
   logic        applying;
+  logic        held_over;
   logic        local_route;
   logic [5:0]  local_low;
   logic [12:0] local_codeword;
@@ -108,6 +109,19 @@ module top_ring_node (
   assign cfg_rt_addr = local_low;
   assign cfg_rt_data = local_codeword;
 
+  // A request that is still high when the fabric leaves reset was accepted
+  // before the reset ended (held_over). Such a command completes, but it never
+  // sets link_enable, because the initiators may still be in reset and would
+  // lose their credits. Software sees the bit clear in STATUS and writes LINK
+  // again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_over <= 1'b1;
+    end else if (!request_fabric) begin
+      held_over <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       applying <= 1'b0;
@@ -125,7 +139,7 @@ module top_ring_node (
         if (local_route) begin
           cfg_rt_we <= 1'b1;
         end else begin
-          link_enable <= link_enable || local_low[0];
+          link_enable <= link_enable || (local_low[0] && !held_over);
           inject_enable <= local_low[1];
         end
       end else if (!request_fabric && acknowledge_fabric) begin

@@ -1,11 +1,13 @@
 // Ring node 6 and the sensor macro's configuration and reading interface.
-// A SENSOR_CFG write drives cfg_data and pulses cfg_we for one ring_clk cycle.
-// Readings cross from sns_clk with the macro's toggle. While the synchronized
-// rd_toggle differs from rd_ack the readings are stable, so we capture them in
-// that cycle and let rd_ack follow the toggle.
+// A SENSOR_CFG write drives cfg_data and pulses cfg_we for one ring_clk cycle,
+// and while both resets are asserted the interface writes zero to the macro
+// on every ring_clk edge. Readings cross from sns_clk with the macro's toggle.
+// While the synchronized rd_toggle differs from rd_ack the readings are
+// stable, so we capture them in that cycle and let rd_ack follow the toggle.
 module top_sensor_if (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        fabric_rst_n,
 
   output logic        cfg_we,
   output logic [15:0] cfg_data,
@@ -36,16 +38,51 @@ module top_sensor_if (
 
   assign hit = ring_in_valid && !ring_in_ack && ring_in_addr[15:12] == NODE_ID;
 
-  // Configuration
+  // Fabric reset state
+  logic fabric_reset_ring;
+
+  sxb_sync u_fabric_reset_sync (
+    .clk (ring_clk),
+    .d   (!fabric_rst_n),
+    .q   (fabric_reset_ring)
+  );
+
+  // Configuration. The macro has no reset pin and samples cfg_we on every
+  // ring_clk edge, so its pins come straight from these registers. cfg_data
+  // has no ring reset, so a ring reset asserted next to a write can leave
+  // the macro with the old or the new value but never a mix. The first edge
+  // after power-up still samples random register values, which is why the
+  // macro is written with zero while both resets are asserted.
+  logic config_write;
+  logic clear_macro;
+  logic configured;
+
+  assign config_write = hit && ring_in_write && ring_in_addr[11:0] == REG_SENSOR_CFG;
+  assign clear_macro = !ring_rst_n && fabric_reset_ring;
+
+  always_ff @(posedge ring_clk) begin
+    if (clear_macro) begin
+      cfg_we <= 1'b1;
+    end else if (!ring_rst_n) begin
+      cfg_we <= 1'b0;
+    end else begin
+      cfg_we <= config_write;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (clear_macro) begin
+      cfg_data <= '0;
+    end else if (config_write) begin
+      cfg_data <= ring_in_data[15:0];
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      cfg_we <= 1'b0;
-      cfg_data <= '0;
-    end else if (hit && ring_in_write && ring_in_addr[11:0] == REG_SENSOR_CFG) begin
-      cfg_we <= 1'b1;
-      cfg_data <= ring_in_data[15:0];
-    end else begin
-      cfg_we <= 1'b0;
+      configured <= 1'b0;
+    end else if (config_write) begin
+      configured <= 1'b1;
     end
   end
 
@@ -81,7 +118,7 @@ module top_sensor_if (
   always_comb begin
     case (ring_in_addr[11:0])
       REG_ID: read_data = {28'h5358_000, NODE_ID};
-      REG_SENSOR_CFG: read_data = {16'd0, cfg_data};
+      REG_SENSOR_CFG: read_data = {16'd0, configured ? cfg_data : 16'd0};
       REG_SENSOR_READING: read_data = {reading_count, 4'd0, temp_code, volt_code};
       default: read_data = '0;
     endcase
