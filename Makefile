@@ -16,6 +16,8 @@ ci: model-test bench ci-flow early floorplan-check scan-check-sxb_slice flow-che
 
 test: ci
 
+ci: reset-path-check reset-path-case
+
 model-test:
 	$(PYTHON) -m pytest -q model
 

@@ -236,6 +236,16 @@ own-check-cases:
 	$(call own_failure,python3 flow/checks/scan_port_paths.py $(CHECK_TOP) $(OWN_CASES)/top_scan_in_to_d.v \
 	  $(foreach level,$(CHECK_PARTITIONS),$(OWN_CASES)/scan_$(level).v),top_scan_in_to_d,pin D takes the scan data)
 
+# Asynchronous reset paths to macro and partition pins on the top's synthesized netlist, and the
+# bad input that it must fail on: the sensor's cfg_we gated by the ring reset
+.PHONY: reset-path-check reset-path-case
+reset-path-check: build/sxb_top/synth.v
+	python3 flow/checks/reset_paths.py build/sxb_top/synth.v
+reset-path-case: build/sxb_top/synth.v
+	@mkdir -p $(OWN_CASES)
+	python3 tests/cases/sensor_gated_strobe.py build/sxb_top/synth.v $(OWN_CASES)/sensor_gated_strobe.v
+	$(call own_failure,python3 flow/checks/reset_paths.py $(OWN_CASES)/sensor_gated_strobe.v,sensor_gated_strobe,FAIL ring_rst_n reaches macro pin u_sensor/cfg_we)
+
 # A sensor whose readings come 5,600 ps after its clock edge must fail the interface check
 sensor-interface-case:
 	@mkdir -p $(OWN_CASES)
