@@ -100,6 +100,12 @@ module sxb_tb;
 
   localparam logic [15:0] SENSOR_CONFIG = 16'h0531;
 
+  // Link start across a fabric reset: rst_n is held for LINK_RESET_CYCLES, and the initiators
+  // leave their own reset INITIATOR_RESET_LAG cycles after it
+  localparam int LINK_RESET_CYCLES = 20;
+  localparam int INITIATOR_RESET_LAG = 20;
+  localparam int LINK_TO_CREDIT = 3;
+
   localparam int RING_TIMEOUT = 64;
   localparam int RING_RETRIES = 40;
   localparam int WATCHDOG_CYCLES = 60000;
@@ -345,6 +351,11 @@ module sxb_tb;
   logic [31:0] npu_prng;
   logic [287:0] npu_history [FEEDTHROUGH_STAGES];
   int          npu_checked = 0;
+
+  // Initiators held in their own reset, and a window in which neither credits nor ready may show
+  bit          ini_in_reset = 1'b0;
+  bit          link_held = 1'b0;
+  int          ready_rise_cycle = -1;
 
   // Garbage on the inputs while the fabric is in reset
   bit          reset_garbage = 1'b0;
@@ -726,9 +737,17 @@ module sxb_tb;
       end
       watch_test_beats();
       check_faults();
+      if (link_held) begin
+        check(tgt_ready == 4'd0, $sformatf("tgt_ready %b before the LINK write that follows the fabric reset", tgt_ready));
+      end
+      if (tgt_ready != 4'd0 && ready_rise_cycle < 0) begin
+        ready_rise_cycle = int'(cycle);
+      end
       for (int i = 0; i < 4; i++) begin
         drive_initiator(i);
-        if (ini_credit[i]) begin
+        if (ini_credit[i] && ini_in_reset) begin
+          fail($sformatf("credit to initiator %0d while it is in reset", i));
+        end else if (ini_credit[i]) begin
           if (ini_first_credit_cycle[i] < 0) begin
             ini_first_credit_cycle[i] = int'(cycle);
           end
@@ -1113,6 +1132,79 @@ module sxb_tb;
     end
   endtask
 
+  // LINK written at power-up, and the fabric reset falls one fabric cycle after node 0 accepted
+  // it, before the fabric could acknowledge. The initiators leave their own reset later than the
+  // crossbar, so the command must complete without starting the link, and only the LINK write
+  // that software issues afterwards may return the initiators' credits.
+  task automatic run_link_reset();
+    logic [31:0] data;
+    logic [49:0] reply;
+    for (int j = 0; j < 4; j++) begin
+      set_target(j, 16, 2, 0);
+    end
+    route_fill(0, 64, 1'b0);
+    ring_read(TOP_STATUS, data);
+    check(data[2:0] == 3'b000, $sformatf("STATUS %h before the first LINK write", data));
+
+    ring_reply_queue.delete();
+    ring_send_queue.push_back({1'b1, TOP_LINK, 32'd1});
+    @(ring_tick);
+    @(posedge ring_clk);
+    #(period_ns);
+    rst_n = 1'b0;
+    partners_reset();
+    ini_in_reset = 1'b1;
+    link_held = 1'b1;
+    ready_rise_cycle = -1;
+    wait_cycles(LINK_RESET_CYCLES);
+    @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n = 1'b1;
+    $display("linkreset: fabric reset released in cycle %0d, initiators released %0d cycles later", cycle, INITIATOR_RESET_LAG);
+    for (int j = 0; j < 4; j++) begin
+      set_target(j, 16, 2, 0);
+    end
+    wait_cycles(INITIATOR_RESET_LAG);
+    ini_in_reset = 1'b0;
+    check(ring_reply_queue.size() == 1, "the LINK write never came back around the ring");
+    if (ring_reply_queue.size() != 0) begin
+      reply = ring_reply_queue.pop_front();
+      check(reply[48] == 1'b1, "node 0 refused the LINK write before the fabric reset");
+    end
+
+    // The held-over command completes on the ring side and leaves link_enable clear
+    top_idle();
+    ring_read(TOP_STATUS, data);
+    check(data[2] == 1'b0, $sformatf("link_enable set by the LINK write from before the fabric reset: STATUS %h", data));
+    wait_cycles(20);
+
+    link_held = 1'b0;
+    link_write(1'b0);
+    wait_link_credits();
+    wait_cycles(20);
+    for (int i = 0; i < 4; i++) begin
+      check(ini_credits[i] == BUFFER_DEPTH, $sformatf("initiator %0d holds %0d credits after the second LINK write", i, ini_credits[i]));
+      check(ini_first_credit_cycle[i] - ready_rise_cycle == LINK_TO_CREDIT,
+            $sformatf("initiator %0d: first credit %0d cycles after tgt_ready rose", i, ini_first_credit_cycle[i] - ready_rise_cycle));
+    end
+    ring_read(TOP_STATUS, data);
+    check(data[2] == 1'b1, $sformatf("link_enable clear after the second LINK write: STATUS %h", data));
+
+    // The link carries traffic on the entries written after the reset
+    for (int entry = 0; entry < 8; entry++) begin
+      route_write(entry, route_codeword(entry % 4), entry % 4);
+    end
+    for (int i = 0; i < 4; i++) begin
+      ini_load[i] = 100;
+      set_dests(i, i, 2, 4);
+      ini_enabled[i] = 1'b1;
+    end
+    wait_cycles(40);
+    drain(200);
+    check(beats_delivered > 0, "no beat arrived after the link start");
+    $display("linkreset: tgt_ready rose in cycle %0d, %0d beats delivered afterwards", ready_rise_cycle, beats_delivered);
+  endtask
+
   // Quiet crossbar, agents reseeded, and the signature counted from the first traffic cycle
   task automatic start_traffic_record();
     wait_cycles(SETTLE_CYCLES);
@@ -1217,10 +1309,7 @@ module sxb_tb;
     logic ack;
     int first_credit;
     int beats_before;
-    for (int j = 0; j < 4; j++) begin
-      set_target(j, 16, 2, 0);
-    end
-    bring_up(1'b0);
+    run_link_reset();
     ring_write(SENSOR_CFG, {16'd0, SENSOR_CONFIG});
     for (int i = 0; i < 4; i++) begin
       ini_load[i] = 70;
@@ -2921,6 +3010,7 @@ module sxb_tb;
       "workload": run_workload();
       "random": run_random();
       "reset": run_reset();
+      "linkreset": run_link_reset();
       "reroute": run_reroute();
       "ecc": run_ecc();
       "selftest": run_selftest();
