@@ -59,7 +59,8 @@ Clocks and resets
      - async
      - south
      - Asserted asynchronously, released on ``ring_clk``. Paths bounded to one
-       ring period.
+       ring period. At power-up asserted together with ``rst_n`` for at least
+       four ``ring_clk`` cycles.
 
 Initiator and target ports
 --------------------------
@@ -319,7 +320,10 @@ the link restarts as follows.
    low throughout the reset, and nothing was captured from ``ini<i>_valid`` or
    ``tgt<j>_credit``.
 2. Software writes the route entries it needs and then sets ``link_enable``
-   (node 0, ``LINK`` bit 0), after all initiators are out of reset.
+   (node 0, ``LINK`` bit 0), after all initiators are out of reset. A
+   ``LINK`` write that node 0 accepted before the fabric reset ended
+   completes but leaves ``link_enable`` clear, which ``STATUS`` [2] shows, and
+   software writes ``LINK`` again.
 3. Each ``tgt<j>_ready`` rises and stays high until the next fabric reset.
    Three cycles later each ``ini<i>_credit`` pulses in 8 consecutive cycles.
 4. Each target returns its advertised credits, and traffic can start.
@@ -438,7 +442,8 @@ Node 0, steering configuration
      - RW
      - [0] ``link_enable``, set-only (a 0 is ignored, ``rst_n`` clears it).
        [1] ``inject_enable``. A read returns the last value written, with [8]
-       set while a command is in flight.
+       set while a command is in flight. A write accepted before a fabric
+       reset ended never sets ``link_enable`` (see Credit restart).
      - 0
      - fabric command
    * - 0x002
@@ -475,7 +480,9 @@ Node 6, sensor
      - ``SENSOR_CFG``
      - RW
      - [15:0] configuration, [0] enables readings. A write is passed to the
-       macro, which samples it on ``ring_clk``.
+       macro, which samples it on ``ring_clk``. While ``rst_n`` and
+       ``ring_rst_n`` are both asserted the macro is written with 0. A ring
+       reset alone leaves the macro's configuration as it is.
      - 0
      - ring
    * - 0x002
@@ -993,4 +1000,7 @@ Where requests meet
        until then.
    * - A ring command and a reset of either domain
      - Applied whole or not at all, as described in the specification under
-       Configuration ring.
+       Configuration ring. A ``LINK`` command accepted before a fabric reset
+       ended does not set ``link_enable``.
+   * - A ``SENSOR_CFG`` write and a ring reset
+     - The macro keeps the old or takes the new configuration, never a mix.

@@ -243,9 +243,17 @@ fabric's ``link_enable`` as a separate status bit.
 
 The ring stays usable during a fabric reset. A command into the fabric waits
 with its request high, and later writes to the same node are refused. A
-command whose request is still high when the fabric leaves reset is applied
-after the reset, once, even if the fabric had applied it just before the reset
-and the ring had not yet seen the acknowledge.
+command whose request is still high in the first cycle after the fabric
+reset was accepted before the reset ended. It is applied after the reset,
+once, even if the fabric had applied it just before the reset and the ring
+had not yet seen the acknowledge, with one exception: such a command never
+sets ``link_enable``. The link partners share ``rst_n`` but may leave their own
+reset later than the crossbar, and credits returned before then would be lost
+for good, because ``link_enable`` can only be set again after another fabric
+reset. The command still completes on the ring side, so node 0 does not stay
+busy. Software sees ``link_enable`` clear in node 0's ``STATUS`` and writes
+``LINK`` again once the initiators are out of reset. A route entry or
+``inject_enable`` written twice does no harm, so those are applied as before.
 
 The first transfer after a fabric reset is a credit pulse, and it comes only
 after ``link_enable`` is set again. Before that the initiators hold no credits
@@ -265,6 +273,23 @@ of its four-phase handshake completes or never starts (see Configuration
 ring). The sensor macro has no reset pin and keeps its configuration, while
 ``SENSOR_CFG`` reads 0 until it is written again. A ring packet in the first
 ring cycle after the reset is handled normally.
+
+The macro samples ``cfg_we`` and ``cfg_data`` on every ``ring_clk`` edge, so both
+pins are driven by ``ring_clk`` registers alone, and no reset reaches them
+through gates. The register behind ``cfg_data`` is not cleared by a ring
+reset alone, so its input does not move when that reset falls. A ring reset
+next to a
+``SENSOR_CFG`` write therefore leaves the macro with the old or the new
+configuration, never a mix of the two. A check of the top's netlist holds
+this (*Coupeville-SXB verification*, section Netlist checks).
+
+At power-up the first ``ring_clk`` edge samples the interface's registers
+before any reset has acted, and could write a random configuration into the
+macro. While both resets are asserted, the interface therefore writes 0, the
+reset value of ``SENSOR_CFG``, into the macro on every ``ring_clk`` edge. The
+fabric reset reaches the ring domain through a two-flop synchronizer, so both
+resets must be asserted together for at least four ``ring_clk`` cycles at
+power-up. A ring reset alone leaves the macro as it is.
 
 Route table
 ===========
@@ -578,7 +603,10 @@ completed or an unstarted command, never a half-applied one.
   the request fall and drops the acknowledge.
 * Fabric reset in mid-command. The fabric side's copy and acknowledge are
   cleared. The ring side keeps its request high, and the command is applied
-  once after the reset, as described under Fabric reset alone.
+  once after the reset, except that a ``LINK`` command does not set
+  ``link_enable``, as described under Fabric reset alone. A fabric register
+  marks a request that is already high when the fabric leaves reset, and the
+  mark is cleared when the fabric first sees the request low.
 
 Sensor interface
 ================

@@ -17,7 +17,9 @@ Testbench
 The bench drives ``sxb_top`` only through its ports and holds these parts:
 
 * Four initiators that send only while they hold a credit, with a load, a
-  list of route entries and a random generator each.
+  list of route entries and a random generator each. They can be held in a
+  reset of their own after ``rst_n`` rises, and a credit that reaches one of
+  them then is an error.
 * Four targets, each with an advertised credit count, a turnaround T and an
   optional random jitter. A target returns credits only while
   ``tgt<j>_ready`` is high, and it can be held so that it returns none.
@@ -87,7 +89,9 @@ The runs are listed in the design description of each level
        reference model's, so the timing is checked to the cycle. Every target
        must receive beats. No test beats are sent.
    * - ``+test=reset``
-     - A fabric reset of 200 cycles in mid-traffic, with every ``ini<i>_valid``
+     - The run starts with the link start across a fabric reset described
+       below (``+test=linkreset`` runs it alone). Then comes
+       a fabric reset of 200 cycles in mid-traffic, with every ``ini<i>_valid``
        and ``tgt<j>_credit`` held high during it and a route error standing. A
        route write is sent during the reset and must be applied after it.
        Afterwards the ring-side ``LINK`` and ``SENSOR_CFG`` keep their values,
@@ -213,6 +217,23 @@ The runs are listed in the design description of each level
        slice 0's registered reset instead of the asynchronous one fails both
        passes, with the link outputs live while ``rst_n`` is low.
 
+Link start across a fabric reset
+--------------------------------
+
+All 64 route entries are written after power-up with every initiator out of
+reset. Software writes ``LINK`` = 1, and ``rst_n`` falls one fabric cycle after
+node 0 accepts the packet, before the fabric can acknowledge it. ``rst_n`` is
+held for 20 fabric cycles and released on ``clk``, and the initiators leave
+their own reset 20 cycles later. No credit may reach an initiator while it is
+in reset, and ``tgt<j>_ready`` must stay low until the next ``LINK`` write. The
+ring must return the first write acknowledged, and node 0 must go idle with
+``STATUS`` [2] clear. Software then writes ``LINK`` = 1 again. ``tgt<j>_ready``
+must rise, each initiator's first credit must come 3 cycles later, and each
+initiator must then hold exactly 8 credits. Beats on entries 0 to 7,
+rewritten after the reset, must arrive and the initiators must end with 8
+credits again. This follows the specification's sections Fabric reset alone
+and Link start.
+
 Short fabric resets
 -------------------
 
@@ -232,9 +253,9 @@ more.
 After each of them the link ports must stay quiet and the fabric's
 ``link_enable`` must read zero until software sets it again. The routes are
 rewritten and the link restarts with the first beats within 7 cycles. A
-``LINK`` command that was still in flight at the reset may be applied again
-after it, which the specification allows, and the initiators must still end
-with exactly 8 credits. A second write of ``link_enable`` must then add none.
+``LINK`` command that was still in flight at the reset completes without
+setting ``link_enable``, and the initiators must still end with exactly 8
+credits. A second write of ``link_enable`` must then add none.
 
 With ``test_mode`` set the specification gives the link ports no outcome,
 since ``func`` holds ``test_mode`` low. The pulse does let beats and credit
@@ -396,6 +417,8 @@ These checks were planned and no bench makes them:
   six cycles clear on either side.
 * The link ports after a reset pulse with ``test_mode`` set, for which the
   specification gives no outcome (see Short fabric resets).
+* A timed simulation of a ring reset inside the sensor's setup and hold
+  window. The reset path check on the netlist covers the path instead.
 
 The top bench cannot make the slices disagree, because all four receive the
 same inputs, and it cannot offer test beats in consecutive cycles, because the
@@ -730,4 +753,22 @@ route 5 gives their results.
 ``make ci`` runs the reference model's tests, ``signoff run --only
 lock,design,bench,coverage,mutants`` at all three levels, the slice flow
 through placement, ``signoff run --early`` at every level, the floorplan check,
-the scan check of the placed slice and the check cases under ``tests/cases``.
+the scan check of the placed slice, the reset path check and the check cases
+under ``tests/cases``.
+
+Netlist checks
+--------------
+
+The reset path check (``make reset-path-check``) reads the top's synthesized
+netlist and follows ``rst_n`` and ``ring_rst_n`` forward through gates and
+through the asynchronous set and clear of flops, stopping at the data pins of
+flops and clock gates. It fails when either reaches a pin of the sensor, of a
+partition or of a clock, because such a pin can then change between clock
+edges, inside the window in which it is sampled. The sensor's ``cfg_we`` and
+``cfg_data`` are the pins at stake (specification, section Ring reset alone).
+The link outputs and ``ring_out_valid``, which the specification gates with
+the reset, are listed as notes. Its bad input puts an AND gate with the ring
+reset synchronizer's output in front of ``cfg_we`` (``make reset-path-case``).
+The SRAMs sit inside the safety partition, which takes both resets through
+registers of the top and its own, so no reset port reaches them through gates
+either.

@@ -4,7 +4,8 @@ One fabric copy stands for all four slices, because they make the same decisions
 header, valid and credit inputs, and the lanes travel together as one beat. Primary and shadow
 are identical here, so the lockstep difference is exactly what the self-test flips make of the
 compared word. Ring commands are not timed. Each one takes effect in the fabric on the cycle in
-which the caller applies it.
+which the caller applies it. A command that node 0 accepted before a fabric reset ended is
+applied by the caller after release() with held_over set, and then never sets link_enable.
 """
 
 from collections import deque
@@ -394,8 +395,8 @@ class Fabric:
     def write_route(self, entry, word):
         self.config.append((self.cycle + CONFIG_STAGES, "route", entry, word & 0x1FFF))
 
-    def set_link(self, link_enable, inject_enable):
-        self.config.append((self.cycle + CONFIG_STAGES, "link", link_enable, inject_enable))
+    def set_link(self, link_enable, inject_enable, held_over=False):
+        self.config.append((self.cycle + CONFIG_STAGES, "link", link_enable and not held_over, inject_enable))
 
     def write_pattern(self, index, word):
         self.injector.patterns[index] = word

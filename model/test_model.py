@@ -133,8 +133,8 @@ class Harness:
         for _ in range(cycles):
             self.step(**keywords)
 
-    def link(self, inject=False):
-        self.fabric.set_link(True, inject)
+    def link(self, inject=False, held_over=False):
+        self.fabric.set_link(True, inject, held_over)
 
     def wait_credits(self, limit=200):
         for _ in range(limit):
@@ -382,6 +382,39 @@ def test_buffer_overrun_drops_one_beat_and_owes_nothing():
 
 
 # Resets
+
+def test_link_command_held_over_a_fabric_reset_leaves_the_link_stopped():
+    harness = Harness(targets=[(16, 2, 0)] * 4)
+    harness.routes({entry: m.route_codeword(entry % 4) for entry in range(m.ROUTE_ENTRIES)})
+    harness.run(10)
+    fabric = harness.fabric
+    fabric.reset()
+    for _ in range(20):
+        harness.step()
+    fabric.release()
+
+    # The LINK write from before the reset completes after it, with the initiators still in reset
+    harness.link(held_over=True)
+    for _ in range(40):
+        out = harness.step()
+        assert not any(out["ini_credit"] + out["tgt_ready"])
+    assert not fabric.link
+    for initiator in harness.initiators:
+        assert initiator.credits == 0
+
+    harness.link()
+    ready = None
+    first_credit = [None] * m.INITIATORS
+    for _ in range(40):
+        out = harness.step()
+        if ready is None and all(out["tgt_ready"]):
+            ready = harness.cycle - 1
+        for i, pulse in enumerate(out["ini_credit"]):
+            if pulse and first_credit[i] is None:
+                first_credit[i] = harness.cycle - 1
+    assert ready is not None and all(cycle is not None and cycle > ready for cycle in first_credit)
+    assert [initiator.credits for initiator in harness.initiators] == [m.BUFFER_DEPTH] * m.INITIATORS
+
 
 def test_fabric_reset_ignores_inputs_and_holds_outputs_low():
     harness = Harness(targets=[(16, 2, 0)] * 4)
