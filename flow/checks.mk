@@ -258,6 +258,16 @@ scan-shift-case:
 	$(call own_damage,$(SCAN_SOURCE)/sxb_safety/final.odb,safety_chains_crossed)
 	$(call own_failure,$(call scan_shift,sxb_safety,$(OWN_CASES)/safety_chains_crossed.odb,$(OWN_CASES)/safety_chains_crossed),safety_chains_crossed,FAIL scan_out)
 
+# Asynchronous reset paths to macro and partition pins on the top's synthesized netlist, and the
+# bad input that it must fail on: the sensor's cfg_we gated by the ring reset
+.PHONY: reset-path-check reset-path-case
+reset-path-check: build/sxb_top/synth.v
+	python3 flow/checks/reset_paths.py build/sxb_top/synth.v
+reset-path-case: build/sxb_top/synth.v
+	@mkdir -p $(OWN_CASES)
+	python3 tests/cases/sensor_gated_strobe.py build/sxb_top/synth.v $(OWN_CASES)/sensor_gated_strobe.v
+	$(call own_failure,python3 flow/checks/reset_paths.py $(OWN_CASES)/sensor_gated_strobe.v,sensor_gated_strobe,FAIL ring_rst_n reaches macro pin u_sensor/cfg_we)
+
 # A sensor whose readings come 5,600 ps after its clock edge must fail the interface check
 sensor-interface-case:
 	@mkdir -p $(OWN_CASES)
