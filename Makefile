@@ -11,12 +11,12 @@ all: test
 
 # Continuous integration: function checks, reference model tests, the slice flow through
 # placement, early constraint checks, the floorplan and scan checks on the placed slice, and the
-# flow gate's bad inputs.
-ci: model-test bench ci-flow early floorplan-check scan-check-sxb_slice flow-check-cases
+# flow gate's bad inputs, and the reset path check on the top's synthesized netlist with its bad
+# input.
+ci: model-test bench ci-flow early floorplan-check scan-check-sxb_slice flow-check-cases \
+  reset-path-check reset-path-case
 
 test: ci
-
-ci: reset-path-check reset-path-case
 
 model-test:
 	$(PYTHON) -m pytest -q model
