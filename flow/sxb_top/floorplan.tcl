@@ -296,14 +296,25 @@ foreach {stage band pattern} {
   set flops 0
   foreach inst [$block getInsts] {
     if {![regexp $pattern [$inst getName] -> bit]} continue
-    set y [expr {[lindex $used [expr {$bit % [llength $used]}]] / double($dbu)}]
-    put_cell $inst [expr {$x0 + ($bit / [llength $used]) * $pitch}] $y 0.0
     dict set feed_flops $stage $bit $inst
     incr flops
   }
   if {$flops != 288} { error "feedthrough stage $stage: $flops flops, expected 288" }
-  puts [format "feedthrough %s: %d rows of %d, %d columns at %.3f um from x %.3f" $stage [llength $used] \
-    [llength $rows] $columns $pitch $x0]
+  # The flops are placed in bit order, so column by column from the west. A column whose place
+  # falls on a tap cell then moves just past it. Taken in the database's order, the south stage's
+  # column 9 (npu_rd_out[90] to [99]) met a tap after column 10 had been placed, found every
+  # place to the east taken up to the strip's end, and stood 35 um east of its pins and
+  # repeaters: three of its D pins were over the slew limit after the route (top route 14).
+  set moved 0.0
+  for {set bit 0} {$bit < 288} {incr bit} {
+    set inst [dict get $feed_flops $stage $bit]
+    set x [expr {$x0 + ($bit / [llength $used]) * $pitch}]
+    set y [expr {[lindex $used [expr {$bit % [llength $used]}]] / double($dbu)}]
+    put_cell $inst $x $y 0.0
+    set moved [expr {max($moved, abs([lindex [$inst getLocation] 0] / double($dbu) - $x))}]
+  }
+  puts [format "feedthrough %s: %d rows of %d, %d columns at %.3f um from x %.3f, flops at most %.3f um from their column" \
+    $stage [llength $used] [llength $rows] $columns $pitch $x0 $moved]
 }
 
 # Repeaters between the stages. Synthesis leaves an inverter behind each stage 1 flop, which drives

@@ -193,3 +193,15 @@ proc report_clock_skew {args} {
   report_clock_skew_stage {*}$args
   report_clock_arrivals "global route"
 }
+
+# With the feedthrough's flops in bit order, the first hold pass of one trial stopped the stage
+# with RSZ-3009 (an insert_buffer that the repair called with no loads, on wire9322/Y). A pass
+# that stops so keeps the buffers that it placed, and the passes after it repair what is left,
+# so the stage logs the error and goes on. Any other error still stops it.
+rename repair_timing repair_timing_stage
+proc repair_timing {args} {
+  if {[catch {repair_timing_stage {*}$args} message options]} {
+    if {$message ne "RSZ-3009"} { return -options $options $message }
+    puts "repair_timing $args stopped with RSZ-3009, the stage goes on"
+  }
+}
