@@ -412,9 +412,9 @@ These checks were planned and no bench makes them:
 * A triple error in a route entry, and a configuration write that meets the
   scrubber's read or write-back edge on the same entry.
 * Test beats in the random runs.
-* The exact cycle in which a test beat is discarded. The specification gives
-  48 cycles without saying on which edge the count starts, so the bench stays
-  six cycles clear on either side.
+* The exact cycle in which a test beat is discarded (the edge that ends its
+  48th cycle in the test slot). The bench stays six cycles clear on either
+  side.
 * The link ports after a reset pulse with ``test_mode`` set, for which the
   specification gives no outcome (see Short fabric resets).
 * A timed simulation of a ring reset inside the sensor's setup and hold
@@ -717,9 +717,9 @@ its survivors are the clock gate and the agreement check below.
      - The snapshot capture of the slice node ignoring its own acknowledge
      - Not caught. The fabric copy then follows the counters for as long as
        the request is high, so the ring side takes a newer count than the
-       one frozen when the acknowledge rose. The interface promises only a
-       copy a few ring cycles old, so no check from the specification tells
-       the two apart. In silicon the ring side would sample a word that is
+       one frozen when the acknowledge rose. That count is newer still, inside
+       the interface's bound of 9 ring cycles, so no check from the
+       specification tells the two apart. In silicon the ring side would sample a word that is
        changing, which simulation without delays cannot show.
    * - safety
      - Bit 0 of the fabric command's apply counter inverted where it holds
