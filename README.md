@@ -80,7 +80,7 @@ The project needs the tools installed on this machine: `signoff` (the sign-off c
 
 ## Commands
 
-The test command is `make ci`. It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at all three levels, the slice flow through detailed placement (global placement by wirelength) with its gate, `signoff run --early` at every level, the floorplan check, the scan shift simulation of the placed slice, and each flow gate's bad inputs.
+The test command is `make ci`. It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at all three levels, the slice flow through detailed placement (global placement by wirelength) with its gate, `signoff run --early` at every level, the floorplan check, the scan shift simulation of the placed slice, each flow gate's bad inputs, and the reset path check on the top's synthesized netlist with its bad input.
 
 | Target | What it does |
 |---|---|
@@ -93,6 +93,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | `make release-<level>` | `signoff run --release` of a level, in its own folder: the release bars, with nothing open, and its figures compared with the record of the full run |
 | `make signoff` | every level built and given its full `signoff run` (the partitions side by side, then the top), then `make project-checks` on those runs; it fails if any level is not signed off or any check fails |
 | `make floorplan-check`, `make netlist-check` | the project's own floorplan, scan-chain and netlist-copy checks |
+| `make reset-path-check`, `make reset-path-case` | no path from `rst_n` or `ring_rst_n` to a macro or partition pin of the top's synthesized netlist except through a register, and the bad input (the sensor's `cfg_we` gated by the ring reset) that it must fail on |
 | `make scan-check-<level>` | shifts every scan chain of a level in Icarus Verilog |
 | `make project-checks`, `make project-checks-dry` | flat timing, four-state reset, utilization, SLVT share, sensor supply and keep-out, feedthrough, the proof behind the scan ports' false path (`scan-port-check`), the scan shift of every chain of every level (`scan-shift-check`) and the sensor's configuration and reading interface (`sensor-interface-check`, full runs only), on the full sign-off runs and final databases or on the flow's databases |
 | `make bumps`, `make bumps-check` | the top's bump list for sign-off's drop analysis, and its comparison with the configuration |
