@@ -1279,6 +1279,18 @@ that slice's pins. In the same way, the ``ring_rst_n`` pin of each slice and
 of the safety partition must come from a flop that drives no other
 partition.
 
+``make reset-path-check`` runs ``flow/checks/reset_paths.py`` on the top's
+synthesized netlist. It traces ``rst_n`` and ``ring_rst_n`` forward through
+combinational cells and the asynchronous set and reset pins of flops, and
+stops at the data and enable pins of flops and clock gates. It fails where
+such a path reaches a pin of the sensor or of a partition, a clock pin, or an
+output port other than the link and ring outputs that the specification
+forces low during reset (Port gating). The sensor samples
+``cfg_we`` and ``cfg_data`` on every ``ring_clk`` edge, so an asynchronous
+edge there could fall inside its setup and hold window. ``make
+reset-path-case`` puts the old gate of ``cfg_we`` by the ring reset back into
+a copy of the netlist and expects the check to fail. CI runs both.
+
 ``make flow-check-cases`` shows each check failing once on a bad input kept in
 ``tests/cases/``. It damages copies of the slice as ``make ci-flow`` leaves it
 and of the safety partition's power grid stage, and expects each named
