@@ -194,10 +194,21 @@ proc report_clock_skew {args} {
   report_clock_arrivals "global route"
 }
 
-# With the feedthrough's flops in bit order, the first hold pass of one trial stopped the stage
-# with RSZ-3009 (an insert_buffer that the repair called with no loads, on wire9322/Y). A pass
-# that stops so keeps the buffers that it placed, and the passes after it repair what is left,
-# so the stage logs the error and goes on. Any other error still stops it.
+# The sensor's pin buffers are dont_touch from placement on, so repair cannot put a buffer ahead
+# of one. Repair at placement leaves the configuration nets on wire buffers in the strip between
+# slices 3 and 2, 120 um short of the sensor's buffers, and at global route repair then tried to
+# buffer those spans at their loads: repair_design stopped with RSZ-3006 on net9324 into
+# sensor_in_10 (release run 2), and a hold pass of a trial before top route 15 with RSZ-3009 on
+# wire9322/Y, which drives sensor_in_11 in this build. The nets into the sensor's input buffers
+# are kept from repair as well.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^sensor_in_[0-9]+$} [$inst getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  if {$net ne "NULL"} { $net setDoNotTouch 1 }
+}
+
+# A repair pass that stops with RSZ-3009 keeps the buffers that it placed, and the passes after
+# it repair what is left, so the stage logs the error and goes on. Any other error still stops it.
 rename repair_timing repair_timing_stage
 proc repair_timing {args} {
   if {[catch {repair_timing_stage {*}$args} message options]} {
