@@ -15,14 +15,14 @@ sxb_safety,core_area_um2,5583.85
 sxb_safety,die_area_um2,5773.68
 sxb_safety,excepted_endpoints,1308
 sxb_safety,exceptions,12
-sxb_safety,hold_slack_ns,0.006543
+sxb_safety,hold_slack_ns,0.005148
 sxb_safety,max_delays_ns,10.9375
 sxb_safety,period_ns,0.9375
-sxb_safety,power_mw,33.7375
-sxb_safety,setup_slack_ns,0.016347
+sxb_safety,power_mw,33.7382
+sxb_safety,setup_slack_ns,0.00607
 sxb_safety,synth_cells,7152
 sxb_safety,timed_endpoints,8788
-sxb_safety,wire_length_um,79241.1
+sxb_safety,wire_length_um,79292.7
 sxb_slice,bench_cycles,4933
 sxb_slice,bench_extra_flip_latency_cycles,6
 sxb_slice,bench_fault_latency_cycles,6
