@@ -14,11 +14,11 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 |---|---|---|---|---|
 | Fabric clock, slice placement | WNS at least -47 ps (5% of 0.9375 ns) | met (+0.006 ps after repair), where slice route 4 had -18.3 ps | slice route 5 | ab44a9a |
 | Fabric clock, slice after the clock tree and at global route | met at sign-off | tree -13.7 ps, TNS -0.26 ns; global route -64.7 ps, TNS -5.97 ns at the end of the stage, 32.1 ps below the final extraction (the aim is 20 ps); hold met at SS and FF | slice route 5 | ab44a9a |
-| Fabric clock, slice at sign-off (routed, extracted, ECO stage) | setup and hold met | met in both modes at SS, TT and FF: setup +10.2 ps at SS (`u_primary/u_route_table` to `slot_lane[39]`), hold +6.3 ps at FF, output budgets met (+13.1 ps at SS); the ECO stage ran in two passes on slice route 6 (one pass: -1.2 ps on one endpoint; slice route 6 without it: -14.2 ps) | release run 1 (one `make signoff` from a clean checkout; the same figures as slice route 7 and slice ECO 2), full `signoff run` and `--release` run | 9ec6bc6 |
-| Slice, other sign-off checks | SIGNOFF PASS | SIGNOFF PASS, 27 checks; static drop 0.47% (limit 0.5%), no router marker, DRC, LVS, equivalence, gate-level simulation, clocks (sign-off skew 53.1 ps with the slot registers launched early on purpose, insertion 316.9 ps at SS), crossings, power (24.3 mW), mutants and the die-area goal pass | release run 1 (one `make signoff` from a clean checkout; the same figures as slice route 7 and slice ECO 2), full `signoff run` and `--release` run | 9ec6bc6 |
+| Fabric clock, slice at sign-off (routed, extracted, ECO stage) | setup and hold met | met in both modes at SS, TT and FF: setup +10.2 ps at SS (`u_primary/u_route_table` to `slot_lane[39]`), hold +6.3 ps at FF, output budgets met (+13.1 ps at SS); the ECO stage ran in two passes on slice route 6 (one pass: -1.2 ps on one endpoint; slice route 6 without it: -14.2 ps) | release run 2 (an empty build folder; the same figures as slice route 7, slice ECO 2 and release run 1), full `signoff run` | e102f59 |
+| Slice, other sign-off checks | SIGNOFF PASS | SIGNOFF PASS, 27 checks; static drop 0.47% (limit 0.5%), no router marker, DRC, LVS, equivalence, gate-level simulation, clocks (sign-off skew 53.1 ps with the slot registers launched early on purpose, insertion 316.9 ps at SS), crossings, power (24.3 mW), mutants and the die-area goal pass; every scan chain shifts on the final database | release run 2 (the same figures as slice route 7 and release run 1, whose `--release` run passed as well), full `signoff run` and `make scan-shift-sxb_slice` | e102f59 |
 | Fabric clock, safety placement | WNS at least -47 ps | +68.6 ps | safety route 1 (placement) | 70666c7 |
-| Fabric clock, safety partition at sign-off (extracted, every mode and corner) | setup and hold met | setup +16.3 ps, hold +6.5 ps (+6.6 ps and +6.0 ps in safety route 11, +18.4 ps and +6.9 ps in safety route 10; the partition's routes do not repeat between builds), met in both modes at SS, TT and FF; the compare inputs carry the 15 ps minimum that each slice holds its compare outputs for (-7.8 ps at FF in safety route 9 with a zero minimum) | release run 1 (one `make signoff` from a clean checkout), full `signoff run` | 9ec6bc6 |
-| Safety partition, other sign-off checks | SIGNOFF PASS | SIGNOFF PASS, 28 checks in the full run and 29 in the `--release` run, with no router marker (one in safety route 9) | release run 1, full `signoff run` and `--release` run | 9ec6bc6 |
+| Fabric clock, safety partition at sign-off (extracted, every mode and corner) | setup and hold met | setup +6.1 ps, hold +5.1 ps (+16.3 ps and +6.5 ps in release run 1, +6.6 ps and +6.0 ps in safety route 11; the partition's routes do not repeat between builds), met in both modes at SS, TT and FF; the compare inputs carry the 15 ps minimum that each slice holds its compare outputs for (-7.8 ps at FF in safety route 9 with a zero minimum) | release run 2 (an empty build folder), full `signoff run` | e102f59 |
+| Safety partition, other sign-off checks | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with no router marker (one in safety route 9); crossings pass with the pattern command checked as a qualified crossing; every scan chain shifts on the final database; release run 1's build also passed the `--release` run (29 checks) | release run 2, full `signoff run` and `make scan-shift-sxb_safety` | e102f59 |
 | Fabric clock, top placement and clock tree (partitions as abstracts) | WNS at least -47 ps at placement | +40.0 ps at placement, -42.0 ps after the clock tree (slice 0's reset copy to the egress valids), hold met at SS and FF (+20.9, +7.7 ps); the scan ports' setup is a proven false path in the functional mode (they missed by 195.5 ps before, top route 3) | top route 5 (release build, routed views) | 0072979 |
 | Fabric clock, top at global route (routed partitions' views) | met at sign-off | setup +20.0 ps at SS after repair (-9.4 ps before it); hold +13.5 ps at SS and +10.0 ps at FF; the route converges in 13 extra rounds and repeats from a fresh session (top route 5: -154.7 ps, hold -24.2 ps at FF) | top global route 2, on the views of slice route 5 and safety route 7 | f220a81 |
 | Fabric clock, top at sign-off (routed, extracted, ECO stage, partitions as their views) | setup and hold met | met at every corner and mode: setup +10.2 ps at SS, hold +10.0 ps at FF (routed before the ECO stage: -4.4 ps at SS, 22.9 ps below the global route's +18.5 ps) | top route 15, full `signoff run` | d154a5a |
@@ -37,8 +37,8 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 | Static drop in the top | 1.5% per rail, sensor 1% (VDDS drop plus VSS rise) | VDD 1.35%, VSS 1.31%, VDDS 0.08% (VSS 1.5037% in top route 14, before the VDDS strap moved); sensor not measured on top route 15 (0.671% in top route 14: VDDS 0.661 mV plus VSS 4.037 mV) | top route 15, full `signoff run` and `make sensor-supply-check` | d154a5a |
 | Sensor keep-out | no cell in the halo, no signal below M7 over the sensor | no cell in the halo; 12 signal nets on M1 to M6 over the halo's west strip, the ECO stage's nets (open; 23 in top route 8) | `make keepout-check` (top route 14) | 3c12d99 |
 | Reset | no control output unknown after reset | none unknown in the four-state simulation of the final netlists | `make reset-x-check` (top route 5, slice route 3, safety route 3) | 0072979 |
-| Static drop in the safety partition | 0.5% per rail | 0.38% VDD, 0.31% VSS | release run 1, full `signoff run` (the same in safety route 11) | 9ec6bc6 |
-| Scan | chains of at most about 1,000 flops, one clock each | slice 11 x 953 to 987 and 86, safety 3 x 475 to 478 and 478, top 5 x 744 and 180; every chain shifts in simulation on the final netlists: the slice's and the safety partition's alone (slice route 3, safety route 3), and all 58 chains of the top with the partitions in it (top route 5) | `make scan-check-<level>` (`SCAN_STAGE=final`); `make signoff` runs the same shift on every level's final database (`make scan-shift-check`), which no release run has done yet | 33c02be, 1aa9e08, 0072979 |
+| Static drop in the safety partition | 0.5% per rail | 0.38% VDD, 0.33% VSS | release run 2, full `signoff run` (0.38% and 0.31% in release run 1) | e102f59 |
+| Scan | chains of at most about 1,000 flops, one clock each | slice 11 x 982 or 983 and 86, safety 4 x 474 to 481, top 5 x 744 and 180 (top route 5); every chain of the slice and of the safety partition shifts in simulation on its final database (release run 2); the top's chains, with the partitions in them, shifted on top route 5's final netlist, and the shift of the new top's final database has not run yet | `make scan-shift-<level>`, which `make signoff` runs on every level's final database | e102f59, 0072979 |
 | Mutants caught | 26 of 30 and 14 of 20 per level | top 27 and 20, slice 29 and 19 (the old survivor on the flip settings now caught), safety 29 and 20 with its own bench (26 and 18 with the top bench alone, which is what a release counts) | `signoff --only mutants`, full runs of slice route 4 and safety route 5 | 0072979, 0b998ff, baf48da |
 | RTL freeze | outlines from the frozen RTL | declared; slice 270.000 x 51.300 um, safety 133.650 x 43.200 um, die 290.088 x 309.960 um (1.069:1) | specification, section RTL freeze and outlines | ac6f285 |
 | RTL coverage | 90% of lines and branches | 100% of lines and branches at every level | `signoff --only coverage` | 0072979, 33c02be, 1aa9e08 |
