@@ -207,12 +207,28 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$net ne "NULL"} { $net setDoNotTouch 1 }
 }
 
-# A repair pass that stops with RSZ-3009 keeps the buffers that it placed, and the passes after
-# it repair what is left, so the stage logs the error and goes on. Any other error still stops it.
+# The clock tree's cells are fixed for the stage's legalizations. In release run 2 the second hold
+# pass placed 2,280 buffers, its legalization moved cells by 5% of the wire length, and hold
+# went from +10.0 ps to -107.8 ps (TNS -67.3 ns) before the last pass, as the tree's buffers and
+# delay cells left the places that the balance had measured (release run 1 alike).
+set fixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set output [[$inst getFirstOutput] getNet]
+  if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "clock tree cells fixed for legalization: $fixed"
+
+# A repair pass that stops with RSZ-3009, or with RSZ-0060 at its buffer limit, keeps the buffers
+# that it placed, and the passes after it (the ECO stage's among them) repair what is left, so
+# the stage logs the error and goes on. Any other error still stops it.
 rename repair_timing repair_timing_stage
 proc repair_timing {args} {
   if {[catch {repair_timing_stage {*}$args} message options]} {
-    if {$message ne "RSZ-3009"} { return -options $options $message }
-    puts "repair_timing $args stopped with RSZ-3009, the stage goes on"
+    if {$message ni {RSZ-3009 RSZ-0060}} { return -options $options $message }
+    puts "repair_timing $args stopped with $message, the stage goes on"
   }
 }
