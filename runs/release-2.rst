@@ -104,3 +104,23 @@ valid registers of the east column. Its second wire buffer (``wire8905``,
 BUFx16f) took 761.8 ps to drive a net with 61 um of M2 and 107 um of M3
 guides to nine loads between y 192 and 297 um at x 282 um. Repair buffers
 such nets, and the figures after repair are below.
+
+The second global route stage got through its first repair. ``repair_design``
+buffered 219 nets (389 buffers), after which no setup path missed, and the
+first hold pass (delay cells) placed 594 buffers. The second hold pass (plain
+buffers, input paths included) started from 907 endpoints at -55.3 ps
+(``u_slice0/scan_in[11]``, TNS -11.6 ns) and placed 2,280 buffers. Its
+legalization then moved cells by 5% of the wire length, the setup pass after
+it started from -118.4 ps, and the last hold pass started from 1,760
+endpoints at -107.8 ps with a TNS of -67.3 ns::
+
+   0 |  3 |  0 | 0 | +0.0% | -107.783 | -67286.797 | u_boundary.u_feed2/slice_test_lane[75]$_DFF_P_/D
+
+Release run 1's stage had gone the same way. The legalization had moved the
+clock tree's buffers and delay cells, which the balance had placed and
+measured, so the tree's skew changed under repair. That run was stopped, and
+the global route hook now fixes every cell that drives a clock net for the
+stage (520 cells), so that legalization moves only logic and repair buffers.
+A repair pass that reaches its 5% buffer limit (RSZ-0060) now ends there, as
+one that meets RSZ-3009 does, and leaves the rest to the later passes and
+the ECO stage. The stage ran a third time from the same clock tree database.
