@@ -207,10 +207,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$net ne "NULL"} { $net setDoNotTouch 1 }
 }
 
-# The clock tree's cells are fixed for the stage's legalizations. In release run 2 the second hold
-# pass placed 2,280 buffers, its legalization moved cells by 5% of the wire length, and hold
-# went from +10.0 ps to -107.8 ps (TNS -67.3 ns) before the last pass, as the tree's buffers and
-# delay cells left the places that the balance had measured (release run 1 alike).
+# The clock tree's cells are fixed for the stage's legalizations, so that the tree that the
+# clock tree stage balanced stays where it was measured. In release run 2 the second hold pass
+# placed 2,280 buffers, its legalization moved cells by 5% of the wire length, and hold went from
+# +10.0 ps to -107.8 ps (TNS -67.3 ns) before the last pass. Which cells' moves caused that was
+# not traced; in an earlier trial the same legalizations moved 17 of 517 clock cells, by at most
+# 1.5 um.
 set fixed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
