@@ -116,11 +116,12 @@ endpoints at -107.8 ps with a TNS of -67.3 ns::
 
    0 |  3 |  0 | 0 | +0.0% | -107.783 | -67286.797 | u_boundary.u_feed2/slice_test_lane[75]$_DFF_P_/D
 
-Release run 1's stage had gone the same way. The legalization had moved the
-clock tree's buffers and delay cells, which the balance had placed and
-measured, so the tree's skew changed under repair. That run was stopped, and
-the global route hook now fixes every cell that drives a clock net for the
-stage (520 cells), so that legalization moves only logic and repair buffers.
+Release run 1's stage had gone the same way. What turned hold around in
+that legalization was not traced: in the trial of top global route 3 the
+same legalizations moved 17 of the 517 clock cells, by at most 1.5 um, and
+this run's databases were not written. That run was stopped, and the global
+route hook now fixes every cell that drives a clock net for the stage (520
+cells), so that the balanced tree cannot move under repair.
 A repair pass that reaches its 5% buffer limit (RSZ-0060) now ends there, as
 one that meets RSZ-3009 does, and leaves the rest to the later passes and
 the ECO stage. The stage ran a third time from the same clock tree database.
