@@ -125,3 +125,30 @@ cells), so that the balanced tree cannot move under repair.
 A repair pass that reaches its 5% buffer limit (RSZ-0060) now ends there, as
 one that meets RSZ-3009 does, and leaves the rest to the later passes and
 the ECO stage. The stage ran a third time from the same clock tree database.
+
+With the clock cells fixed, the third stage repeated the second one up to
+the same second hold pass (2,280 buffers) and its legalization (5% more
+wire), and then it parted from it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - After the second hold pass's legalization
+     - second stage
+     - third stage
+   * - setup pass, start
+     - -118.4 ps, 25 endpoints
+     - no endpoint missed
+   * - last hold pass, start
+     - 1,760 endpoints at -107.8 ps (TNS -67.3 ns)
+     - 34 endpoints at -50.6 ps (TNS -0.14 ns, ``u_sensor/cfg_we``)
+   * - last hold pass, buffers
+     - stopped
+     - 40
+   * - end of the stage
+     - not reached
+     - setup +13.1 ps at SS, hold +10.0 ps at FF
+
+The stage took 1,792 s. On its parasitics the top's registers lay within
+64.1 ps of their mean of 646.4 ps at SS.
