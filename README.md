@@ -4,7 +4,7 @@ Coupeville-SXB is the request crossbar of an ASIL-D safety fabric, built in ASAP
 
 ![Routed die of top route 15, drawn from its merged GDS by flow/die_image.py: the four slice partitions and the safety partition outlined in blue, its seven SRAMs in red, the sensor in orange in the middle band, signal wiring M2 to M6 in grey and M7 in green](runs/img/sxb_top_route15_die.png)
 
-The picture was drawn by `flow/die_image.py` from the final GDS of top route 15, which carries slice route 7 and safety route 11, all three built in one `build/` from committed files. The design is **not signed off**. Two of its three levels are: the slice and the safety partition, each with SIGNOFF PASS in a full `signoff run` and in a `--release` run of release run 1, one `make signoff` from a clean checkout of 9ec6bc6. The top's full run (top route 15) ends SIGNOFF OPEN: 27 checks pass, routing, LVS and drop among them, and the two left are open on their `tb/pending` rows, 16 slew pins and DRC. The top's DRC item is open as a limit of the `signoff` command (its `tb/pending` row starts with 'tool:'): sign-off judges the SRAMs nested in the safety partition's GDS as empty at the top, so the partition's SRAM-grid via pads stand alone there. No check of the project's own stands in for it yet. The misses are listed under Status below and in `tb/pending`.
+The picture was drawn by `flow/die_image.py` from the final GDS of top route 15, which carries slice route 7 and safety route 11, all three built in one `build/` from committed files. Top route 15 was built from the top's RTL before its last three mends (node 0's `LINK` rule across a fabric reset, the sensor's configuration pins driven from `ring_clk` registers alone, one ring reset flop per partition), so its picture and its figures below describe that earlier top. The design is **not signed off**. Two of its three levels are: the slice and the safety partition, each with SIGNOFF PASS in a full `signoff run` of release run 2, built from an empty `build/`. The mended top has been laid out in that build up to its detailed route, and has no sign-off figure yet: its global route stage ended at +13.1 ps of setup at SS and +10.0 ps of hold at FF (`runs/release-2.rst`). Top route 15's full run ended SIGNOFF OPEN: 27 checks passed, routing, LVS and drop among them, and the two left are open on their `tb/pending` rows, 16 slew pins and DRC. The top's DRC item is open as a limit of the `signoff` command (its `tb/pending` row starts with 'tool:'): sign-off judges the SRAMs nested in the safety partition's GDS as empty at the top, so the partition's SRAM-grid via pads stand alone there. No check of the project's own stands in for it yet. The misses are listed under Status below and in `tb/pending`.
 
 ## Targets and results
 
@@ -51,7 +51,7 @@ The top's power in the sustained workload is 16.75 mW (top route 8), the safety 
 
 ## Status
 
-This checkout holds the specification, the RTL at full size (frozen, with one change since: the compare results' second register stage, run record *Slice compare 3*), the testbenches and reference model, the protocol models, the constraints, and the flow from synthesis through clock trees, routing, an ECO stage, the final database and GDS, with scan chains stitched at every level. `make signoff` builds every level and runs its full `signoff run` and the project's checks. Its parts ran from committed files in one `build/` (slice route 7 and safety route 11 from a clean checkout, top route 15 on their views; the slice took 3.8 hours, the safety partition 1.0 hour and the top about 2.0 hours, each with its ECO stage), though the top was built and signed off by its own targets rather than one `make signoff` call. The slice and the safety partition sign off (SIGNOFF PASS), the slice with every figure of slice ECO 2 repeated exactly. The top ends SIGNOFF OPEN with setup, hold, routing, LVS and drop met, and slew and DRC open. Nothing is signed off as a whole.
+This checkout holds the specification, the RTL at full size (frozen, with these changes since: the compare results' second register stage, run record *Slice compare 3*, and the top's three mends of release run 2), the testbenches and reference model, the protocol models, the constraints, and the flow from synthesis through clock trees, routing, an ECO stage, the final database and GDS, with scan chains stitched at every level. `make signoff` builds every level and runs its full `signoff run` and the project's checks. Its parts ran from committed files in one `build/` (slice route 7 and safety route 11 from a clean checkout, top route 15 on their views; the slice took 3.8 hours, the safety partition 1.0 hour and the top about 2.0 hours, each with its ECO stage), though the top was built and signed off by its own targets rather than one `make signoff` call. The slice and the safety partition sign off (SIGNOFF PASS), the slice with every figure of slice ECO 2 repeated exactly in each of three clean builds. Top route 15, on the top's RTL before its last mends, ended SIGNOFF OPEN with setup, hold, routing, LVS and drop met, and slew and DRC open. The mended top has not yet been routed to a full `signoff run`, and the project's checks have not run on it. Nothing is signed off as a whole.
 
 Closed: the specification and interface document, the review table (with a fresh review of the changed partition trees), the link and pipeline models, the RTL of every unit at full size and its freeze, the compare results' second register stage with its budgets (a mismatch reaches `fault_*` in 6 cycles at D = 1, inside the requirement's 7), the top-level testbench and the benches of the safety partition and the slice alone, the reference model, constraints by level and mode, the flow through placement at every level with scan chains stitched and simulated, the clock-tree, routing, ECO, final and GDS stages, the partitions' detailed routes with no marker, both partitions' register spread within 40 ps (slice 35.8 ps, safety 38.5 ps on extracted wires), the slice's slew limits, the safety partition's routing and static drop (0.38%/0.33%), the partitions' clock pins, DRC, LVS, equivalence, gate-level simulation, the slice's die-area goal, the top's clock trunk, grid and bump plan, the scan ports' functional-mode exception with its netlist proof, flat timing across the levels on the final data of top route 5, and the project's own sign-off-stage checks with their bad inputs.
 
