@@ -1223,6 +1223,17 @@ routing stopped at once on the first of them (DRT-0155, a guide outside its M2 t
 same wrapper takes every such guide out after each global route, so the pin keeps its M7 guide
 and no wire can be drawn on M8.
 
+The hook also sets up the stage's repair. The sensor's pin buffers are dont_touch from placement
+on, and repair cannot put a buffer ahead of one, so the nets into the sensor's input buffers are
+kept from repair as well. Repair at placement leaves those nets on wire buffers about 120 um south
+of the sensor's buffers, and ``repair_design`` stopped on one of them (RSZ-3006, release run 2).
+Every cell that drives a clock net is fixed for the stage, so that the legalizations after the
+hold passes move only logic and repair buffers and the balanced tree stays where the clock tree
+stage measured it. In release run 2 the legalization after the second hold pass (2,280 buffers)
+took hold from +10.0 ps to -107.8 ps with the tree free, and left 34 endpoints at -50.6 ps with
+it fixed. A repair pass that stops with RSZ-3009 or at its buffer limit (RSZ-0060) keeps what it
+placed, and the later passes and the ECO stage repair the rest.
+
 Feedthrough stages and port buffers
 -----------------------------------
 
