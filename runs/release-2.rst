@@ -152,3 +152,15 @@ wire), and then it parted from it:
 
 The stage took 1,792 s. On its parasitics the top's registers lay within
 64.1 ps of their mean of 646.4 ps at SS.
+
+The detailed route took 1,728 s at twelve threads and ended with no marker.
+Its markers by round were::
+
+   5459 1033 677 30 1 1 0
+
+On the routed extraction the ECO stage's first pass read setup -44.6 ps at SS
+(TNS -0.42 ns), hold +20.8 ps at SS and +10.4 ps at FF, and 8 slew misses.
+The ECO passes, the final stage, the GDS, the top's full ``signoff run``,
+its scan shift and the project's checks had not run when this record was
+written, so the mended top has no sign-off figure from this run. Its
+databases up to the detailed route are in the run's build folder.

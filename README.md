@@ -4,7 +4,7 @@ Coupeville-SXB is the request crossbar of an ASIL-D safety fabric, built in ASAP
 
 ![Routed die of top route 15, drawn from its merged GDS by flow/die_image.py: the four slice partitions and the safety partition outlined in blue, its seven SRAMs in red, the sensor in orange in the middle band, signal wiring M2 to M6 in grey and M7 in green](runs/img/sxb_top_route15_die.png)
 
-The picture was drawn by `flow/die_image.py` from the final GDS of top route 15, which carries slice route 7 and safety route 11, all three built in one `build/` from committed files. Top route 15 was built from the top's RTL before its last three mends (node 0's `LINK` rule across a fabric reset, the sensor's configuration pins driven from `ring_clk` registers alone, one ring reset flop per partition), so its picture and its figures below describe that earlier top. The design is **not signed off**. Two of its three levels are: the slice and the safety partition, each with SIGNOFF PASS in a full `signoff run` of release run 2, built from an empty `build/`. The mended top has been laid out in that build up to its detailed route, and has no sign-off figure yet: its global route stage ended at +13.1 ps of setup at SS and +10.0 ps of hold at FF (`runs/release-2.rst`). Top route 15's full run ended SIGNOFF OPEN: 27 checks passed, routing, LVS and drop among them, and the two left are open on their `tb/pending` rows, 16 slew pins and DRC. The top's DRC item is open as a limit of the `signoff` command (its `tb/pending` row starts with 'tool:'): sign-off judges the SRAMs nested in the safety partition's GDS as empty at the top, so the partition's SRAM-grid via pads stand alone there. No check of the project's own stands in for it yet. The misses are listed under Status below and in `tb/pending`.
+The picture was drawn by `flow/die_image.py` from the final GDS of top route 15, which carries slice route 7 and safety route 11, all three built in one `build/` from committed files. Top route 15 was built from the top's RTL before its last three mends (node 0's `LINK` rule across a fabric reset, the sensor's configuration pins driven from `ring_clk` registers alone, one ring reset flop per partition), so its picture and its figures below describe that earlier top. The design is **not signed off**. Two of its three levels are: the slice and the safety partition, each with SIGNOFF PASS in a full `signoff run` of release run 2, built from an empty `build/`. The mended top has been laid out in that build through its detailed route, and has no sign-off figure yet: its global route stage ended at +13.1 ps of setup at SS and +10.0 ps of hold at FF, and its detailed route with no marker and -44.6 ps of setup on the routed extraction, ahead of the ECO passes (`runs/release-2.rst`). Top route 15's full run ended SIGNOFF OPEN: 27 checks passed, routing, LVS and drop among them, and the two left are open on their `tb/pending` rows, 16 slew pins and DRC. The top's DRC item is open as a limit of the `signoff` command (its `tb/pending` row starts with 'tool:'): sign-off judges the SRAMs nested in the safety partition's GDS as empty at the top, so the partition's SRAM-grid via pads stand alone there. No check of the project's own stands in for it yet. The misses are listed under Status below and in `tb/pending`.
 
 ## Targets and results
 
