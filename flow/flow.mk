@@ -43,7 +43,12 @@ ECO_PASSES_sxb_slice ?= 2
 # stage's 5 ps hold margin, which a second pass repairs.
 ECO_PASSES_sxb_top ?= 2
 eco_last = $(if $(filter 2,$(ECO_PASSES_$(1))),eco2,eco)
-final_source = $(if $(call eco_skipped,$(1)),route,$(call eco_last,$(1)))
+# The top takes a clock ECO after its ECO passes (flow/sxb_top/eco_clock.tcl): repair leaves
+# clock nets alone, and in release run 2 the ring clock's root net ended 3.8 ps over the slew limit
+# at slice 0's driver after both passes.
+ECO_CLOCK_sxb_top ?= 1
+eco_clock = $(filter 1,$(ECO_CLOCK_$(1)))
+final_source = $(if $(call eco_skipped,$(1)),route,$(if $(call eco_clock,$(1)),eco_clock,$(call eco_last,$(1))))
 
 export THREADS GPL_MODE
 export TMPDIR := /tmp
@@ -210,8 +215,22 @@ build/$(1)/final.png: build/$(1)/final.odb flow/final_image.tcl
 	$$(call run_stage,$(1),final_image,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/final_image.tcl)
 endef
 
+# Clock ECO of a level that has one, on its last ECO pass
+# $(1) level
+define eco_clock_rules
+eco-clock-$(1): build/$(1)/eco_clock.odb
+build/$(1)/eco_clock.sha: build/$(1)/$(call eco_last,$(1)).odb flow/$(1)/eco_clock.tcl flow/eco_route.tcl \
+  flow/eco_summary.tcl $(wildcard flow/$(1)/global_route.tcl) constraints/$(1).func.sdc $(FLOW_SHARED) FORCE
+	$$(call stamp,THREADS=$(THREADS) ROUTE_THREADS=$(call route_threads,$(1)) CORNERS=$(HOLD_CORNERS))
+build/$(1)/eco_clock.odb: build/$(1)/eco_clock.sha
+	$$(call run_stage,$(1),eco_clock,ECO_STAGE=eco_clock ECO_CLOCK_SOURCE=$(call eco_last,$(1)) \
+	  ROUTE_THREADS=$(call route_threads,$(1)) CORNERS="$(HOLD_CORNERS)" $(OPENROAD) -no_init -exit flow/$(1)/eco_clock.tcl)
+endef
+
 $(foreach level,$(ROUTED),$(eval $(call route_rules,$(level))))
+$(foreach level,$(ROUTED),$(if $(call eco_clock,$(level)),$(eval $(call eco_clock_rules,$(level)))))
 .PHONY: $(foreach level,$(ROUTED),cts-$(level) grt-$(level) route-$(level) eco-$(level) eco2-$(level) final-$(level) gds-$(level) \
+  $(if $(call eco_clock,$(level)),eco-clock-$(level)) \
   views-$(level) image-final-$(level) signoff-$(level) release-$(level))
 
 # The database that signoff's early run reads: the placed one (EARLY_STAGE) for the levels in
