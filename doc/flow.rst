@@ -1532,6 +1532,22 @@ port's path, inside the stage's 5 ps hold margin. The second pass added one hold
 routed two nets (+11.9 ps at FF).
 On the slice the stage's route took 18 minutes at eight threads (slice ECO 1).
 
+Repair leaves clock nets alone, so a clock pin over the slew limit on the routed extraction stays
+there through both passes. The top therefore takes a clock ECO stage (``flow/sxb_top/eco_clock.tcl``,
+``ECO_CLOCK_sxb_top``, writing ``eco_clock.odb``) on its last pass's database, ahead of the final
+stage. On a fresh extraction it finds every input pin of a clock net whose slew at SS is over the
+limit that sign-off reads (0.32 ns), puts a repeater of the trunk's size (BUFx24) in front of each,
+on the row site nearest the midpoint between the net's driver and the pin, legalizes the
+repeaters alone with every other cell locked, and routes the two changed nets of each in the ECO
+stage's detailed route (``flow/eco_route.tcl``). The pin's partition or tap then gets its clock one
+buffer later on a shorter wire; the stage prints the slack and slew misses on the new extraction.
+In release run 2 the ring clock's root net, which runs from the south strip to slice 0's pin driver
+at the north edge, ended at 323.8 ps at that driver after both passes; the stage's one repeater
+took the miss away (no slew miss left, setup +13.5 ps at SS and hold +10.3 ps at FF on the flow's
+own extraction), in 1,321 s, 1,239 s of it the detailed route. The pins are picked with no margin:
+at 5% the sensor's and slice 1's ring clock drivers (308.4 and 305.7 ps) would have been taken
+too, moving the sensor's configuration clock later against its 80 ps hold.
+
 At the top, ``flow/sxb_top/names.tcl`` renames, before the final stage, each net that shares its
 name with an instance: the clock-tree hook's ``insert_buffer -buffer_name X -net_name X`` gives a
 buffer and its output net the same name, and a Verilog netlist cannot declare both (123 nets in
