@@ -160,7 +160,142 @@ Its markers by round were::
 
 On the routed extraction the ECO stage's first pass read setup -44.6 ps at SS
 (TNS -0.42 ns), hold +20.8 ps at SS and +10.4 ps at FF, and 8 slew misses.
-The ECO passes, the final stage, the GDS, the top's full ``signoff run``,
-its scan shift and the project's checks had not run when this record was
-written, so the mended top has no sign-off figure from this run. Its
-databases up to the detailed route are in the run's build folder.
+
+The ECO passes and the first full run
+-------------------------------------
+
+The session that ran the detailed route ended while the first ECO pass was
+routing. The next session continued the same build folder with ``make
+build/sxb_top/final.gds build/sxb_top/final.png`` on commit 6d5763a, whose
+changes since the route are records only, so every stamp up to the routed
+database held and the first pass ran again from its start. Its repair
+resized six cells (five by threshold voltage) and added 23 buffers, 22 of
+them for 21 slew misses and one for hold; its route took 1,151 s::
+
+   pass   slew misses   setup at SS   hold at FF   stage
+   eco    1             -7.0 ps       +10.3 ps     1,256 s
+   eco2   1             +12.9 ps      +10.3 ps     1,206 s
+
+The second pass resized one cell and routed two nets. The final stage took
+98 s and the GDS 29 s.
+
+The full ``signoff run`` on that database (``make signoff-sxb_top
+SIGNOFF_JOBS=8``, commit 6d5763a) ended::
+
+   SIGNOFF OPEN sxb_top (not signed off): 27 passed; open: drc, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +7.0 ps at SS (``ini0_data[155]`` to ``slice_in_lane[635]``), hold
++9.2 ps at FF (``sensor_ring_data[23]`` to ``u_safety/ring_in_data[23]``),
+drop 1.35% on VDD, 1.31% on VSS and 0.08% on VDDS, power 147.9 mW, mutants
+28 of 30 and 20 of 20, crossings 7 of 7 with the corrected lists. Electrical
+found one pin over the slew limit in both modes at SS and FF:
+``ring_clk_pin_u_slice010460/A`` at 0.3238 ns (limit 0.32), the input of
+slice 0's ring clock driver. DRC found 1,440 M4.W.3 markers on its 186
+windows, every one inside the outline of one of the seven SRAMs that are
+nested in the safety partition (the 'tool:' row, tried again with this
+version of signoff).
+
+The clock ECO stage
+-------------------
+
+The ring clock's root net runs from its node buffer in the south strip
+(151.99, 5.00 um) to ten loads, the farthest slice 0's pin driver at the
+north edge (149.75, 302.26 um). On the routed extraction at SS its far pins
+read 323.8 ps (slice 0), 308.4 ps (the sensor's driver), 305.7 ps (slice 1)
+and 302.9 ps (the node beside the sensor); no other clock pin was above
+251.3 ps. The ECO passes repair no clock net, so the pin stayed. The hold
+margin into slice 0 on the ring clock was at least 106.2 ps at FF
+(``u_slice0/scan_in[11]``), so a later ring clock at slice 0 costs nothing
+there.
+
+The new stage (``flow/sxb_top/eco_clock.tcl``, commit 2607f49) put one
+BUFx24 in front of that pin, legalized at (161.08, 169.83 um), 14.1 um from
+the midpoint's row site, and routed its two nets again (1,239 s, no marker
+after five rounds). On its own extraction it read no slew miss, setup
++13.5 ps at SS and hold +10.3 ps at FF; the stage took 1,321 s, the final
+stage and GDS followed.
+
+Sign-off of the mended top
+--------------------------
+
+The full run on the clock ECO stage's database (``make signoff-sxb_top
+SIGNOFF_JOBS=8``, commit 1a9ea3f) ended::
+
+   SIGNOFF OPEN sxb_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+A run before it on the same database (commit 2607f49) was stopped once its
+electrical check had failed on the pending row ``sxb_top:electrical`` alone
+("nothing fails under the pending row"), and the row was taken out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - After the ECO passes (eco2)
+     - After the clock ECO stage
+   * - slack
+     - passed: setup +7.0 ps at SS, hold +9.2 ps at FF
+     - passed: setup +1.5 ps at SS (``ini0_data[155]`` to ``slice_in_lane[635]``), hold +10.3 ps at FF
+   * - electrical
+     - 1 slew pin (``ring_clk_pin_u_slice010460/A``, 0.3238 ns)
+     - passed, worst ``npu_rd_out[12]`` D at 0.306 ns at SS
+   * - drc
+     - 1,440 M4.W.3 ('tool:' row)
+     - 1,440 M4.W.3, the same ('tool:' row)
+   * - ir
+     - VDD 1.35%, VSS 1.31%, VDDS 0.08%
+     - the same
+   * - clocks
+     - passed
+     - passed: clk port skew 28.1 ps at SS and 44.7 ps at FF (limit 46.9 ps)
+
+Routing (no marker), LVS, crossings (7 of 7, with the corrected lists),
+equivalence, gate-level simulation, coverage (100% of lines and branches),
+mutants (28 of 30 and 20 of 20), power (147.9 mW) and the rest passed. The
+setup figure fell from +7.0 to +1.5 ps on the same input port path, which
+the clock ECO stage did not change; its route read every tile again, and
+the flow's own figure on that path held at +13.5 ps.
+
+Scan shift and the project's checks
+-----------------------------------
+
+``make -k project-checks`` ran on the three full runs of this build::
+
+   scan shift of sxb_top:    58 chains, 0 failures (the partitions' chains inside it)
+   scan shift of sxb_slice:  12 chains, 0 failures
+   scan shift of sxb_safety:  4 chains, 0 failures
+   FAIL setup func SS        WNS -7.9 ps, TNS -38.2 ps, 11 failing endpoints
+   FAIL utilization          61.6% (slice, accepted 51 to 60%)
+   FAIL utilization          64.4% (safety partition, accepted 53 to 62%)
+   PASS sensor_supply        VDDS drop 0.581 mV plus VSS rise 3.041 mV is 0.517% of 0.7 V (limit 1%)
+   PASS sensor_cells         0 of 657190 standard cells inside u_sensor and its halo
+   PASS sensor_routing       0 of 24700 routed signal nets on M1 to M6 over the sensor and its halo
+   PASS config hold FF       worst slack 95.3 ps at u_sensor/cfg_data[0], margin 80.0 ps
+   reset X check (gates):    0 failures
+   feedthrough:              576 flops, 0 failures
+   scan ports:               116 of 116 follow the chains only
+
+SLVT shares were 1.4% (top), 23.1% (slice) and 4.5% (safety partition).
+Flat timing met hold (+24.0 ps at SS, +4.0 ps at FF) and the shift mode,
+and missed setup at SS on input port paths of the top (``ini0_data[155]``
+to ``slice_in_lane[635]`` at -7.9 ps, where the top alone signs off at
++1.5 ps); its partition budgets still miss as in top route 14 (pending row
+``flat-timing``). The keep-out check, which found 12 nets over the sensor's
+halo in top route 14, passes on this run.
+
+Stage times
+-----------
+
+From ``build/sxb_top/stage_times.txt``, in seconds::
+
+   synth 8, floorplan 9, pdn 76, gpl 49, place 68, cts 83, grt 1,792, route 1,728,
+   eco 1,256, eco2 1,206, eco_clock 1,321, names 7, final 102, gds 28
+
+The full run took 20 minutes at eight jobs, its DRC 1,191 s of them.
+
+Picture
+-------
+
+``img/sxb_top_release2_die.png``, drawn by ``flow/die_image.py`` from this
+run's final GDS of the top, which carries the partitions of the same build.

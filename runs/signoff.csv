@@ -58,17 +58,17 @@ sxb_top,bench_rate_below_min_credits,0.875
 sxb_top,bench_target_beats_per_cycle,1
 sxb_top,bench_window_end_ns,4593
 sxb_top,bench_window_start_ns,789
-sxb_top,cell_area_um2,3234.53
+sxb_top,cell_area_um2,3345.22
 sxb_top,core_area_um2,89268.8
 sxb_top,die_area_um2,89915.7
-sxb_top,excepted_endpoints,814
+sxb_top,excepted_endpoints,822
 sxb_top,exceptions,28
-sxb_top,hold_slack_ns,0.009987
+sxb_top,hold_slack_ns,0.01028
 sxb_top,max_delays_ns,15.9375
 sxb_top,multicycles,3
 sxb_top,period_ns,0.9375
-sxb_top,power_mw,147.463
-sxb_top,setup_slack_ns,0.010214
-sxb_top,synth_cells,8391
-sxb_top,timed_endpoints,23350
-sxb_top,wire_length_um,392430
+sxb_top,power_mw,147.876
+sxb_top,setup_slack_ns,0.001511
+sxb_top,synth_cells,8383
+sxb_top,timed_endpoints,23374
+sxb_top,wire_length_um,408274
