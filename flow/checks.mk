@@ -115,6 +115,20 @@ keepout-check:
 keepout-check-dry:
 	$(call keepout,$(call flow_db,$(CHECK_TOP)),$(CHECK_OUT)/keepout/$(CHECK_STAGE).log,$(if $(filter place,$(CHECK_STAGE)),1,0))
 
+# M4.W.3 over the SRAMs nested in the top's GDS, which signoff judges there as empty cells. The
+# check draws the SRAMs' LEF supply pins into a copy, as the safety partition's own run draws its
+# black boxes, so that the partition's grid via pads on those pins merge with them again.
+.PHONY: sram-pin-drc sram-pin-drc-case
+SRAM_PIN_GDS ?= build/$(CHECK_TOP)/final.gds
+sram-pin-drc:
+	$(PYTHON_EXE) flow/checks/sram_pin_drc.py --gds $(SRAM_PIN_GDS) --out $(CHECK_OUT)/sram_pin_drc
+
+# Its bad input: the same GDS as streamed, without the pins, where every pad stands alone
+sram-pin-drc-case:
+	@mkdir -p $(OWN_CASES)
+	$(call own_failure,$(PYTHON_EXE) flow/checks/sram_pin_drc.py --without-pins --gds $(SRAM_PIN_GDS) \
+	  --out $(OWN_CASES)/top_sram_pins_bare,top_sram_pins_bare,FAIL sram_pin_drc M4.W.3)
+
 # Sensor configuration and readings against the sensor's Liberty at SS and FF, on the top's final
 # netlist and its extracted parasitics
 SENSOR_CORNERS ?= SS FF
