@@ -25,7 +25,7 @@ SCAN_SHIFTS_DRY := $(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),scan-shift-d
   $(SCAN_SHIFTS) $(SCAN_SHIFTS_DRY)
 
 project-checks: flat-timing reset-x-check utilization-check slvt-check sensor-supply-check keepout-check \
-  feedthrough-check scan-port-check sensor-interface-check $(SCAN_SHIFTS)
+  feedthrough-check scan-port-check sensor-interface-check sram-pin-drc $(SCAN_SHIFTS)
 project-checks-dry: flat-timing-dry reset-x-check-rtl reset-x-check-dry utilization-check-dry slvt-check-dry \
   sensor-supply-dry keepout-check-dry feedthrough-check-dry scan-port-check-dry $(SCAN_SHIFTS_DRY)
 
