@@ -284,6 +284,22 @@ to ``slice_in_lane[635]`` at -7.9 ps, where the top alone signs off at
 ``flat-timing``). The keep-out check, which found 12 nets over the sensor's
 halo in top route 14, passes on this run.
 
+The own M4.W.3 check over the top's nested SRAMs (``make sram-pin-drc``,
+commit bcbf62a, run after the others on the same GDS) stands in for the
+DRC item that sign-off cannot judge there::
+
+   PASS sram_pin_drc M4.W.3: 0 markers, 0 in the 7 SRAM windows (1 um margin) and 0 between them, with the LEF supply pins, 14 s
+   top_sram_pins_bare: fails as it should (FAIL sram_pin_drc M4.W.3)
+
+On the GDS as streamed, its bad input, the rule finds 12,496 markers over
+the SRAMs' whole area (352 in each fakeram7_64x28, 2,860 in each
+fakeram_256x64), where sign-off's 186 windows hold 1,440 of them. The kit's
+full deck, run once on a clipped copy with the pins drawn (23 min 47 s at
+four threads), found no M4.W.3 and 54 M4.S.2, 92 M4.S.3, 3 M4.S.4 and 70
+M4.S.5 markers inside the SRAMs' outlines, where the kit LEF's supply
+stripes meet the partition's wires; the partition's own run counts those as
+the abstract's own, and the check does not judge them.
+
 Stage times
 -----------
 

@@ -4,7 +4,7 @@ Coupeville-SXB is the request crossbar of an ASIL-D safety fabric, built in ASAP
 
 ![Routed die of the top in release run 2, drawn from its merged GDS by flow/die_image.py: the four slice partitions and the safety partition outlined in blue, its seven SRAMs in red, the sensor in orange in the middle band, signal wiring M2 to M6 in grey and M7 in green](runs/img/sxb_top_release2_die.png)
 
-The picture was drawn by `flow/die_image.py` from the top's final GDS of release run 2, which built every level in one `build/` that started empty, from committed files, and carries that build's slice and safety partition. The design is **not signed off**. The slice and the safety partition each end their full `signoff run` with SIGNOFF PASS. The top ends SIGNOFF OPEN with 28 checks passed and one open, DRC, which is open as a limit of the `signoff` command (its `tb/pending` row starts with 'tool:'): sign-off judges the SRAMs nested in the safety partition's GDS as empty at the top, so the partition's SRAM-grid via pads stand alone there, and all 1,440 of its M4.W.3 markers lie inside those SRAMs' outlines. No check of the project's own stands in for it yet. Of the project's own checks, flat timing (setup -7.9 ps at SS on the top's input port paths, and partition budgets) and the partitions' utilization fail. The misses are listed under Status below and in `tb/pending`.
+The picture was drawn by `flow/die_image.py` from the top's final GDS of release run 2, which built every level in one `build/` that started empty, from committed files, and carries that build's slice and safety partition. The design is **not signed off**. The slice and the safety partition each end their full `signoff run` with SIGNOFF PASS. The top ends SIGNOFF OPEN with 28 checks passed and one open, DRC, which is open as a limit of the `signoff` command (its `tb/pending` row starts with 'tool:'): sign-off judges the SRAMs nested in the safety partition's GDS as empty at the top, so the partition's SRAM-grid via pads stand alone there, and all 1,440 of its M4.W.3 markers lie inside those SRAMs' outlines. The project's own check `make sram-pin-drc` stands in for that rule: with the SRAMs' LEF supply pins drawn into a copy of the top's GDS, M4.W.3 finds no marker over the SRAMs (release run 2). It judges that one rule only. Of the project's own checks, flat timing (setup -7.9 ps at SS on the top's input port paths, and partition budgets) and the partitions' utilization fail. The misses are listed under Status below and in `tb/pending`.
 
 ## Targets and results
 
@@ -96,6 +96,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | `make floorplan-check`, `make netlist-check` | the project's own floorplan, scan-chain and netlist-copy checks |
 | `make reset-path-check`, `make reset-path-case` | no path from `rst_n` or `ring_rst_n` to a macro or partition pin of the top's synthesized netlist except through a register, and the bad input (the sensor's `cfg_we` gated by the ring reset) that it must fail on |
 | `make scan-check-<level>` | shifts every scan chain of a level in Icarus Verilog |
-| `make project-checks`, `make project-checks-dry` | flat timing, four-state reset, utilization, SLVT share, sensor supply and keep-out, feedthrough, the proof behind the scan ports' false path (`scan-port-check`), the scan shift of every chain of every level (`scan-shift-check`) and the sensor's configuration and reading interface (`sensor-interface-check`, full runs only), on the full sign-off runs and final databases or on the flow's databases |
+| `make project-checks`, `make project-checks-dry` | flat timing, four-state reset, utilization, SLVT share, sensor supply and keep-out, feedthrough, the proof behind the scan ports' false path (`scan-port-check`), the M4.W.3 check over the top's nested SRAMs (`sram-pin-drc`), the scan shift of every chain of every level (`scan-shift-check`) and the sensor's configuration and reading interface (`sensor-interface-check`, full runs only), on the full sign-off runs and final databases or on the flow's databases |
+| `make sram-pin-drc`, `make sram-pin-drc-case` | M4.W.3 of the kit's deck over the SRAMs nested in the top's GDS, with their LEF supply pins drawn into a copy (the stand-in for the top's DRC item), and its bad input, the GDS as streamed |
 | `make bumps`, `make bumps-check` | the top's bump list for sign-off's drop analysis, and its comparison with the configuration |
 | `make flow-check-cases`, `make scan-check-cases`, `make scan-shift-case`, `make own-check-cases`, `make bumps-check-case`, `make sensor-interface-case` | show each own check failing on its bad input (all but the first need built databases or the top's full run and run outside CI) |
