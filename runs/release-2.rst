@@ -56,6 +56,9 @@ The partitions
    * - scan shift on the final database (``make scan-shift-LEVEL``)
      - 12 chains pass (11 of 982 or 983 flops, one of 86)
      - 4 chains pass (478, 481, 474 and 478 flops)
+   * - release run (``make release-LEVEL``, commit 725bb53)
+     - SIGNOFF PASS, 28 checks passed, the record's 26 figures met
+     - SIGNOFF PASS, 29 checks passed, the record's 26 figures met
 
 Stage times from ``build/LEVEL/stage_times.txt``, in seconds: the slice
 took synthesis 48, floorplan 9, power grid 29, global placement 346,
