@@ -57,7 +57,7 @@ Closed: the specification and interface document, the review table (with a fresh
 
 Open (each in `tb/pending`): the top's DRC, open as a limit of the `signoff` command; flat timing, which misses setup by 7.9 ps on 11 of the top's input port paths and misses partition budgets whose reference is unreviewed (release run 2); the utilization check, which fails on both partitions (61.6% and 64.4%); the four-state reset check's RTL run, which Yosys and Icarus Verilog cannot read; and the reference model's first credit at link start, one cycle after ready where the specification gives three.
 
-Hand-off: `make handoff` builds the views that chip integration takes (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level, and the sensor's views) into `build/handoff`, and `doc/integration.rst` tells an integrator how to use them. The exit criteria's current figures are in `runs/handoff-1.rst`: the sensor's configuration interface closes against its Liberty at SS and FF (hold at FF 58.2 ps the least), its rail is at 0.301% and the feedthrough passes, while the sensor keep-out and the flat partition budgets fail (top route 5).
+Hand-off: `make handoff` builds the views that chip integration takes (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level, and the sensor's views) into `build/handoff`, and `doc/integration.rst` tells an integrator how to use them. In release run 2 `make handoff` built them from that run's final databases in 3 minutes. The exit criteria's figures on that run come from its project checks (`runs/release-2.rst`): the sensor's configuration interface closes against its Liberty at SS and FF (hold at FF 95.3 ps the least, against 80 ps), its rail is at 0.517%, the keep-out and the feedthrough pass, while the flat partition budgets fail. `runs/handoff-1.rst` holds the first such figures (top route 5).
 
 ## Layout of the repository
 
