@@ -576,9 +576,14 @@ class Fabric:
         self._scrub()
         self._injector_step()
 
+    # Ready goes high one edge after link_enable reaches the slice, and the initial credits
+    # start three edges after ready (specification, Link start)
     def _link_rise(self):
         self.link_slice = True
         self.ready = True
+        self._at(self.cycle + 2, self._initial_credits)
+
+    def _initial_credits(self):
         for i in range(INITIATORS):
             self.owed[i] += BUFFER_DEPTH
 

@@ -412,8 +412,27 @@ def test_link_command_held_over_a_fabric_reset_leaves_the_link_stopped():
         for i, pulse in enumerate(out["ini_credit"]):
             if pulse and first_credit[i] is None:
                 first_credit[i] = harness.cycle - 1
-    assert ready is not None and all(cycle is not None and cycle > ready for cycle in first_credit)
+    assert ready is not None and first_credit == [ready + 3] * m.INITIATORS
     assert [initiator.credits for initiator in harness.initiators] == [m.BUFFER_DEPTH] * m.INITIATORS
+
+
+def test_link_start_credits_pulse_eight_cycles_from_three_after_ready():
+    harness = Harness(targets=[(16, 2, 0)] * 4)
+    harness.routes(standard_routes())
+    harness.run(10)
+    harness.link()
+    ready = None
+    pulses = [[] for _ in range(m.INITIATORS)]
+    for _ in range(40):
+        out = harness.step()
+        cycle = harness.cycle - 1
+        if ready is None and all(out["tgt_ready"]):
+            ready = cycle
+        for i, pulse in enumerate(out["ini_credit"]):
+            if pulse:
+                pulses[i].append(cycle)
+    assert ready is not None
+    assert pulses == [list(range(ready + 3, ready + 3 + m.BUFFER_DEPTH))] * m.INITIATORS
 
 
 def test_fabric_reset_ignores_inputs_and_holds_outputs_low():

@@ -55,7 +55,7 @@ This checkout holds the specification, the RTL at full size (frozen, with these 
 
 Closed: the specification and interface document, the review table (with a fresh review of the changed partition trees), the link and pipeline models, the RTL of every unit at full size and its freeze, the compare results' second register stage with its budgets (a mismatch reaches `fault_*` in 6 cycles at D = 1, inside the requirement's 7), the top-level testbench and the benches of the safety partition and the slice alone, the reference model, constraints by level and mode, the flow through placement at every level with scan chains stitched and simulated, the clock-tree, routing, ECO, final and GDS stages, the partitions' detailed routes with no marker, both partitions' register spread within 40 ps (slice 35.8 ps, safety 38.5 ps on extracted wires), the slice's slew limits, the safety partition's routing and static drop (0.38%/0.33%), the partitions' clock pins, DRC, LVS, equivalence, gate-level simulation, the slice's die-area goal, the top's clock trunk, grid and bump plan, the scan ports' functional-mode exception with its netlist proof, flat timing across the levels on the final data of top route 5, and the project's own sign-off-stage checks with their bad inputs.
 
-Open (each in `tb/pending`): the top's DRC, open as a limit of the `signoff` command; flat timing, which misses setup by 7.9 ps on 11 of the top's input port paths and misses partition budgets whose reference is unreviewed (release run 2); the utilization check, which fails on both partitions (61.6% and 64.4%); the four-state reset check's RTL run, which Yosys and Icarus Verilog cannot read; and the reference model's first credit at link start, one cycle after ready where the specification gives three.
+Open (each in `tb/pending`): the top's DRC, open as a limit of the `signoff` command; flat timing, which misses setup by 7.9 ps on 11 of the top's input port paths and misses partition budgets whose reference is unreviewed (release run 2); the utilization check, which fails on both partitions (61.6% and 64.4%); and the four-state reset check's RTL run, which Yosys and Icarus Verilog cannot read.
 
 Hand-off: `make handoff` builds the views that chip integration takes (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level, and the sensor's views) into `build/handoff`, and `doc/integration.rst` tells an integrator how to use them. In release run 2 `make handoff` built them from that run's final databases in 3 minutes. The exit criteria's figures on that run come from its project checks (`runs/release-2.rst`): the sensor's configuration interface closes against its Liberty at SS and FF (hold at FF 95.3 ps the least, against 80 ps), its rail is at 0.517%, the keep-out and the feedthrough pass, while the flat partition budgets fail. `runs/handoff-1.rst` holds the first such figures (top route 5).
 
