@@ -53,7 +53,7 @@ The top's power in the sustained workload is 16.75 mW (top route 8), the safety 
 
 This checkout holds the specification, the RTL at full size (frozen, with these changes since: the compare results' second register stage, run record *Slice compare 3*, and the top's three mends of release run 2), the testbenches and reference model, the protocol models, the constraints, and the flow from synthesis through clock trees, routing, the ECO stages, the final database and GDS, with scan chains stitched at every level. `make signoff` builds every level and runs its full `signoff run` and the project's checks. Release run 2 built every level from committed files in one `build/` that started empty (stage times: the slice 3.4 hours, the safety partition 0.7 hours, the top 2.1 hours with its three ECO stages), by the levels' own targets rather than one `make signoff` call. The slice and the safety partition sign off (SIGNOFF PASS), the slice with every figure of slice route 7 repeated exactly. The top ends SIGNOFF OPEN on DRC alone, a limit of the `signoff` command. Every scan chain of every level shifts on its final database. Nothing is signed off as a whole.
 
-Closed: the specification and interface document, the review table (with a fresh review of the changed partition trees), the link and pipeline models, the RTL of every unit at full size and its freeze, the compare results' second register stage with its budgets (a mismatch reaches `fault_*` in 6 cycles at D = 1, inside the requirement's 7), the top-level testbench and the benches of the safety partition and the slice alone, the reference model, constraints by level and mode, the flow through placement at every level with scan chains stitched and simulated, the clock-tree, routing, ECO, final and GDS stages, the partitions' detailed routes with no marker, both partitions' register spread within 40 ps (slice 35.8 ps, safety 38.5 ps on extracted wires), the slice's slew limits, the safety partition's routing and static drop (0.38%/0.33%), the partitions' clock pins, DRC, LVS, equivalence, gate-level simulation, the slice's die-area goal, the top's clock trunk, grid and bump plan, the scan ports' functional-mode exception with its netlist proof, flat timing across the levels on the final data of top route 5, and the project's own sign-off-stage checks with their bad inputs.
+Closed: the specification and interface document, the review table (with a fresh review of the changed partition trees), the link and pipeline models, the RTL of every unit at full size and its freeze, the compare results' second register stage with its budgets (a mismatch reaches `fault_*` in 6 cycles at D = 1, inside the requirement's 7), the top-level testbench and the benches of the safety partition and the slice alone, the reference model, constraints by level and mode, the flow through placement at every level with scan chains stitched and simulated, the clock-tree, routing, ECO, final and GDS stages, the partitions' detailed routes with no marker, both partitions' register spread within 40 ps (slice 35.8 ps, safety 38.5 ps on extracted wires), the slice's slew limits, the safety partition's routing and static drop (0.38%/0.33%), the partitions' clock pins, DRC, LVS, equivalence, gate-level simulation, the slice's die-area goal, the top's clock trunk, grid and bump plan, the top's slew limits (with its clock ECO stage), the sensor's keep-out, supply and configuration interface, the scan shift of every chain of every level on its final database, the scan ports' functional-mode exception with its netlist proof, and the project's own sign-off-stage checks with their bad inputs.
 
 Open (each in `tb/pending`): the top's DRC, open as a limit of the `signoff` command; flat timing, which misses setup by 7.9 ps on 11 of the top's input port paths and misses partition budgets whose reference is unreviewed (release run 2); the utilization check, which fails on both partitions (61.6% and 64.4%); and the four-state reset check's RTL run, which Yosys and Icarus Verilog cannot read.
 
