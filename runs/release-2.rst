@@ -256,9 +256,10 @@ electrical check had failed on the pending row ``sxb_top:electrical`` alone
 Routing (no marker), LVS, crossings (7 of 7, with the corrected lists),
 equivalence, gate-level simulation, coverage (100% of lines and branches),
 mutants (28 of 30 and 20 of 20), power (147.9 mW) and the rest passed. The
-setup figure fell from +7.0 to +1.5 ps on the same input port path, which
-the clock ECO stage did not change; its route read every tile again, and
-the flow's own figure on that path held at +13.5 ps.
+setup figure fell from +7.0 to +1.5 ps on the same input port path, whose
+cells the clock ECO stage did not change; its route read every tile again,
+and the flow's own extraction read +13.5 ps as its worst setup. Where the
+5.5 ps went was not traced.
 
 Scan shift and the project's checks
 -----------------------------------
