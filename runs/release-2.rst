@@ -258,8 +258,14 @@ equivalence, gate-level simulation, coverage (100% of lines and branches),
 mutants (28 of 30 and 20 of 20), power (147.9 mW) and the rest passed. The
 setup figure fell from +7.0 to +1.5 ps on the same input port path, whose
 cells the clock ECO stage did not change; its route read every tile again,
-and the flow's own extraction read +13.5 ps as its worst setup. Where the
-5.5 ps went was not traced.
+and the flow's own extraction read +13.5 ps as its worst setup. The SDC
+counts the port's delay from the register nearest the mean clock arrival,
+and the route moved the fabric clock's arrivals by a few picoseconds, so
+that register changed: read on each stage's own database and extraction,
+the path launched from ``u_boundary.u_feed1/slice_test_lane[73]`` at
+575.0 ps after the second ECO pass and from ``tgt0_data[221]`` at 585.0 ps
+after the clock ECO stage, while its capture clock moved from 512.6 to
+517.2 ps (+7.0 and +1.5 ps).
 
 Scan shift and the project's checks
 -----------------------------------
