@@ -11,10 +11,11 @@ middle band. The chip sees only the top's pins, its supply straps and its
 timing model. The partitions' views are handed over as well, so that a
 hierarchical timing run or a later ECO can take the block apart.
 
-The design is not signed off. The views come from the best routed build
-(top route 5 on slice route 3 and safety route 3), and the open items at the
-end of this document are all known misses of that build. Any figure below
-names the run it comes from.
+The design is not signed off. The views come from release run 2, which
+built every level from an empty build folder: the slice and the safety
+partition sign off there, and the top's full run leaves DRC open as a limit
+of the sign-off command. The open items at the end of this document are the
+known misses of that build. Any figure below names the run it comes from.
 
 Views
 =====
@@ -68,10 +69,12 @@ A few properties of the views need care:
 * The SDC files carry the constraints' values but not the reasons behind the
   exceptions, which are given in ``constraints/`` and in the specification.
 
-Read back on the views of top route 5, every Liberty file loads in OpenSTA
-with its netlist, SPEF and both SDC files, and the functional SDC reproduces
-the sign-off setup figures of the levels (-270.0 ps for the slice and
--133.8 ps for the top at SS). Every LEF file loads in OpenROAD.
+Read back in OpenSTA at SS, the top's netlist with its SPEF, the
+partitions' Liberty views and its functional SDC from release run 2 give
++1.5 ps of setup and +22.7 ps of hold, the top's sign-off figures at that
+corner. On the views of top route 5 every Liberty file loaded with its
+netlist, SPEF and both SDC files, and every LEF file in OpenROAD; that wider
+read-back was not repeated on release run 2.
 
 Pins
 ====
@@ -264,11 +267,10 @@ clocks beyond that.
 
 ``clk`` enters at the middle of the south edge and runs up the die's centre
 line to each partition's clock pin and to the top's register groups. The
-table gives the late clock arrival at each partition's pins and the mean
-insertion inside the partition beyond its pin, from the top's pin. It is
-taken on the final top with the flow's extraction (top route 5), and the
-partitions' figures from their own final databases (slice route 3, safety
-route 3).
+table gives the late clock arrival at each partition's pins from the top's
+pin, on the top's final database with sign-off's extraction, and the mean
+insertion inside the partition beyond its pin, from the partition's own
+final database (release run 2).
 
 .. list-table::
    :header-rows: 1
@@ -279,59 +281,60 @@ route 3).
      - TT (ps)
      - FF (ps)
    * - ``u_slice0/clk``
-     - 633.3
-     - 517.7
-     - 439.2
+     - 277.4
+     - 222.1
+     - 187.7
    * - ``u_slice1/clk``
-     - 553.6
-     - 429.7
-     - 351.5
+     - 287.8
+     - 223.7
+     - 184.9
    * - ``u_slice2/clk``
-     - 568.2
-     - 452.5
-     - 379.3
+     - 289.1
+     - 224.2
+     - 185.2
    * - ``u_slice3/clk``
-     - 491.8
-     - 395.5
-     - 333.4
+     - 296.5
+     - 220.0
+     - 174.2
    * - ``u_safety/clk``
-     - 817.0
-     - 660.1
-     - 554.7
+     - 361.9
+     - 243.3
+     - 178.8
    * - inside a slice, pin to registers
-     - 312.0
-     - 225.4
-     - 175.0
+     - 273.1
+     - 202.7
+     - 162.5
    * - inside the safety partition, pin to registers
-     - 202.6
-     - 144.6
-     - 111.3
+     - 218.2
+     - 155.0
+     - 118.6
    * - top's own registers, mean
-     - 781.5
-     - 595.8
-     - 481.0
+     - 580.4
+     - 430.8
+     - 342.8
    * - ``u_slice<k>/ring_clk``
-     - 429.2 to 498.0
-     - 339.0 to 399.0
-     - 281.4 to 334.9
+     - 164.3 to 296.5
+     - 127.3 to 241.6
+     - 105.4 to 207.1
    * - ``u_safety/ring_clk``
-     - 615.8
-     - 498.1
-     - 419.4
+     - 126.5
+     - 91.9
+     - 73.0
    * - ``u_sensor/ring_clk``
-     - 485.1
-     - 376.3
-     - 307.7
+     - 211.4
+     - 172.4
+     - 147.8
    * - ``u_sensor/sns_clk``
-     - 281.4
-     - 231.5
-     - 198.7
+     - 223.9
+     - 175.0
+     - 144.6
 
-At SS a slice's registers are therefore clocked at about 804 to 945 ps and
-the safety partition's at about 1,020 ps, against 781.5 ps for the top's own
-registers. That spread is not balanced in this build and is behind the top's
-setup and hold misses listed below. The top's timing model carries it in its
-arcs.
+At SS a slice's registers are therefore clocked at about 551 to 570 ps and
+the safety partition's at about 580 ps, against 580.4 ps for the top's own
+registers. Slice 0's ``ring_clk`` comes latest, at the end of the ring clock's longest
+branch, from the south edge to the north edge through a repeater of the
+top's clock ECO stage. The top's
+timing model carries these arrivals in its arcs.
 
 Resets
 ======
@@ -384,25 +387,25 @@ each partition keeps 0.5% and the top 1.5%.
      - Run
    * - slice partition
      - 0.5%
-     - 0.61%, 0.62%
-     - slice route 3
+     - 0.467%, 0.433%
+     - release run 2
    * - safety partition
      - 0.5%
-     - 0.74%, 0.73%
-     - safety route 3
+     - 0.382%, 0.325%
+     - release run 2
    * - top
      - 1.5%
-     - 1.86%, 2.33%
-     - top route 5
+     - 1.35%, 1.31% (VDDS 0.08%)
+     - release run 2
    * - sensor (VDDS drop plus VSS rise)
      - 1%
-     - 0.301%
-     - top route 5
+     - 0.517%
+     - release run 2
 
 The drops are sign-off's static analysis at TT with the sustained workload's
-activity. Power in that workload is 17.2 mW for the top's own cells (top
-route 5), 24.0 mW for a slice (slice route 3) and 33.7 mW for the safety
-partition (safety route 3), which counts 1.5 mW for each SRAM.
+activity. Power in that workload is 147.9 mW for the whole block, of which
+24.3 mW is each slice's and 33.7 mW the safety partition's (which counts
+1.5 mW for each SRAM), so 16.9 mW is the top's own (release run 2).
 
 Sensor supply
 -------------
@@ -412,8 +415,8 @@ The sensor draws 0.5 mW from VDDS, 0.1 mW of it leakage and 8 pJ for each
 strap to the M8 straps of VDDS and VSS that cross the sensor's upright M7
 supply pins. Its limit counts the VDDS drop and the VSS rise at its pins
 together, because VDDS alone drops little under its bump while the shared
-VSS can rise by most of the top's share in the middle band. In top route 5
-the VDDS drop was 0.650 mV and the VSS rise 1.455 mV, 0.301% of 0.7 V.
+VSS can rise by most of the top's share in the middle band. In release run
+2 the VDDS drop was 0.581 mV and the VSS rise 3.041 mV, 0.517% of 0.7 V.
 
 Keep-outs
 =========
@@ -459,23 +462,24 @@ Clock gates take ``scan_en`` on their test enable.
    * - top
      - 0 to 4
      - 5
-     - 744 each, and 180
+     - 744 or 745, and 185
    * - safety partition
      - 6 to 8
      - 9
-     - 475 to 478, and 478
+     - 474 to 481, and 478
    * - slice k
      - 12k+10 to 12k+20
      - 12k+21
-     - 953 to 987, and 86
+     - 982 or 983, and 86
 
 The chain index is the index of its ``scan_in`` and ``scan_out`` pin. Every
-one of the 58 chains shifts in simulation on the top's final netlist with
-the partitions in it (top route 5). The scan pins carry no setup check in
-``func``, where ``scan_en`` held low keeps every chain out of the data path.
-That exception rests on ``make scan-port-check``, which proves on the
-netlists that each ``scan_in`` reaches only scan inputs and each ``scan_out``
-is driven by the last flop of its chain.
+one of the 58 chains shifts in simulation on the top's final database with
+the partitions in it, and each partition's chains on its own (release run
+2). The scan pins carry no setup check in ``func``, where ``scan_en`` held
+low keeps every chain out of the data path. That exception rests on ``make
+scan-port-check``, which proves on the netlists that each ``scan_in``
+reaches only scan inputs and each ``scan_out`` is driven by the last flop of
+its chain.
 
 Open items
 ==========
@@ -490,71 +494,24 @@ The build behind these views is not signed off. Each item below stands in
    * - Item
      - Figure
      - Run
-   * - top setup and hold
-     - setup -133.8 ps at SS (65 endpoints, safety test beats to the feeds
-       of slices 1 and 0), ``fault_status[1]`` output budget -41.2 ps; hold
-       -34.8 ps at FF (1,049 endpoints, initiator inputs into the west
-       column)
-     - top route 5
-   * - top clocks
-     - port-register skew 58.5 ps against 46.9 ps, 27 clock pins over
-       60 ps of slew at TT (143.5 ps)
-     - top route 5
-   * - top electrical
-     - 567 pins over the 0.32 ns slew limit at SS (the slices'
-       ``test_mode`` pins at 2.146 ns), 6 sensor outputs over their
-       capacitance limit (69.4 fF against 46.1 fF)
-     - top route 5
-   * - top routing and LVS
-     - 118 router markers, 12 shorts in LVS, most at the safety partition's
-       north-east corner and the sensor's west edge
-     - top route 5
    * - top DRC
-     - 1,610 markers (1,552 M4.W.3, 28 M9.W.5, 28 V8.AUX.1, 2 M4.S.2)
-     - top route 5
-   * - top drop
-     - VDD 1.86%, VSS 2.33% against 1.5%, at clock buffers in the east
-       column
-     - top route 5
-   * - top taps
-     - 17 cells over 30 um from a tap (37.4 um) in the north strip
-     - top route 5
-   * - sensor keep-out
-     - 13 signal nets on M1 to M6 over the sensor and its halo, no cell in
-       the halo
-     - top route 5
-   * - crossings
-     - 101 crossings unlisted in the top's full run, listed since and
-       passing alone
-     - top route 5
+     - 1,440 M4.W.3 markers, all at the SRAM-grid via pads inside the SRAMs
+       nested in the safety partition, which sign-off reads as empty at the
+       top. With the SRAMs' LEF supply pins drawn in, the rule finds none
+       (``make sram-pin-drc``). The SRAM owners' layouts replace the empty
+       cells.
+     - release run 2
    * - flat timing
-     - 38 of 80 written partition budgets miss (every slice's input setup,
-       by up to 735.8 ps)
-     - top route 5, slice route 3, safety route 3
-   * - slice setup
-     - -270.0 ps at SS (370 endpoints), the comparator's reduction
-     - slice route 3
-   * - slice electrical and clocks
-     - 848 slew pins at SS (0.502 ns), one pin over capacitance (27.3 fF
-       against 23.0 fF), one ``ring_clk`` pin at 69.9 ps of slew at TT
-     - slice route 3
-   * - slice drop
-     - 0.61% VDD, 0.62% VSS against 0.5%
-     - slice route 3
-   * - slice ECO stage
-     - not run on the slice, so no repair has seen its extracted parasitics
-     - slice route 3
-   * - safety routing
-     - 1 V5 cut-spacing marker over ``u_log.u_buffer1_low``
-     - safety route 3
-   * - safety drop
-     - 0.74% VDD, 0.73% VSS against 0.5%
-     - safety route 3
+     - setup -7.9 ps at SS on 11 of the top's input port paths, counted from
+       a slice register 9.5 ps later than the top's own reference; partition
+       budgets miss at the safety partition's ports, three slices' input
+       setup, the slices' input hold at FF and every slice's output hold
+     - release run 2
    * - utilization
-     - slice 61.1%, safety partition 63.9% in the final databases, against
+     - slice 61.6%, safety partition 64.4% in the final databases, against
        an accepted 60% and 62%
-     - slice route 3, safety route 3
-   * - levels
-     - the partitions' GDS files were streamed again after their full runs,
-       and only their DRC and LVS have judged the new files
-     - slice route 3, safety route 3
+     - release run 2
+   * - four-state reset, RTL run
+     - the check's RTL run cannot read the RTL (its run on the final
+       netlists passes)
+     - release run 2
