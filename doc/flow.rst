@@ -1624,6 +1624,11 @@ targets and ``make project-checks-dry`` the dry ones.
      - ``scan_shift.py``
      - Every chain of each level shifts through its final database with the
        length, first and last flop of its chain list
+   * - ``sram-pin-drc``
+     - ``sram_pin_drc.py``
+     - The kit deck's M4.W.3 finds no marker over the SRAMs nested in the
+       top's GDS once their LEF supply pins are drawn into a copy, the
+       project's stand-in for the one rule that sign-off cannot judge there
 
 Flat timing
 -----------
