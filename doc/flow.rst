@@ -1645,6 +1645,14 @@ is held at 1, and OpenSTA then passes no rising edge through the kit's ICG
 cell, so the session reads a run-time copy of the sequential Liberty without
 the condition on that arc, as signoff does.
 
+The top's own ports keep the delays of its SDC, which counts them from the
+register nearest the mean clock arrival over every register of the netlist
+it is read on. In the flat design that mean takes in the partitions'
+registers, so the reference is a slice register, 9.5 ps later at SS than
+the top register that the top's own sign-off takes (release run 2), and the
+top's input paths read that much worse here. The check does not correct for
+it yet.
+
 Each partition's SDC states its port budgets against the mean clock arrival
 at its own registers. The check takes the same reference in the flat design,
 the mean latency of the partition's registers for each clock, and measures
