@@ -1645,13 +1645,14 @@ is held at 1, and OpenSTA then passes no rising edge through the kit's ICG
 cell, so the session reads a run-time copy of the sequential Liberty without
 the condition on that arc, as signoff does.
 
-The top's own ports keep the delays of its SDC, which counts them from the
-register nearest the mean clock arrival over every register of the netlist
-it is read on. In the flat design that mean takes in the partitions'
-registers, so the reference is a slice register, 9.5 ps later at SS than
-the top register that the top's own sign-off takes (release run 2), and the
-top's input paths read that much worse here. The check does not correct for
-it yet.
+The top's SDC counts its port delays from the register nearest the mean
+clock arrival over every register of the netlist it is read on. In the flat
+design that mean would take in the partitions' registers, and the reference
+would be a slice register, 9.5 ps later at SS than the top register that the
+top's own sign-off takes (release run 2). The full run therefore reads the
+top's hand-off SDC of each mode and corner (``make handoff``), in which every
+reference is the register that the top alone takes at that corner. The dry
+run, which has no final database, reads the top's SDC.
 
 Each partition's SDC states its port budgets against the mean clock arrival
 at its own registers. The check takes the same reference in the flat design,

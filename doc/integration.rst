@@ -45,10 +45,10 @@ where they are missing, and nothing under ``build/`` is committed.
      - Final netlist, without taps and fill.
    * - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - Extracted parasitics of the final database.
-   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - Constraints of each mode as the level was signed off against them,
-       written out with every reference resolved to a pin of the final
-       netlist. Times are in ps and loads in fF.
+   * - ``<level>.func_SS.sdc``, ``.shift_SS.sdc``, and the same at TT and FF
+     - Constraints of each mode as the level was signed off against them at
+       that corner, written out with every reference resolved to a pin of
+       the final netlist. Times are in ps and loads in fF.
 
 The sensor's LEF, its Liberty at each corner (``vt_monitor_ss.lib``,
 ``_tt.lib``, ``_ff.lib``) and its simulation model (``vt_monitor.v``) are
@@ -64,15 +64,19 @@ A few properties of the views need care:
   its timing model, are estimates on that account.
 * A timing model includes the level's clock insertion in its arcs, since it
   is written with the built tree propagated. Port budgets in the SDC count
-  from the mean clock arrival at the level's registers, named in the file as
-  the reference pin of each ``set_input_delay`` and ``set_output_delay``.
+  from the register nearest the mean clock arrival at the level's registers,
+  named in the file as the reference pin of each ``set_input_delay`` and
+  ``set_output_delay``. That register is chosen at each corner, so each
+  corner has its own file: at FF the top's register chosen at SS is clocked
+  31 ps before the mean, and with it the top would read hold misses of up to
+  19.3 ps at its input ports that its sign-off does not have.
 * The SDC files carry the constraints' values but not the reasons behind the
   exceptions, which are given in ``constraints/`` and in the specification.
 
-Read back in OpenSTA at SS, the top's netlist with its SPEF, the
-partitions' Liberty views and its functional SDC from release run 2 give
-+1.5 ps of setup and +22.7 ps of hold, the top's sign-off figures at that
-corner. On the views of top route 5 every Liberty file loaded with its
+Read back in OpenSTA, the top's netlist with its SPEF, the partitions'
+Liberty views and its functional SDC of the corner from release run 2 give
+the top's sign-off figures: setup +1.5 ps and hold +22.7 ps at SS, setup
++231.3 ps and hold +10.3 ps at FF. On the views of top route 5 every Liberty file loaded with its
 netlist, SPEF and both SDC files, and every LEF file in OpenROAD; that wider
 read-back was not repeated on release run 2.
 
@@ -502,10 +506,10 @@ The build behind these views is not signed off. Each item below stands in
        cells.
      - release run 2
    * - flat timing
-     - setup -7.9 ps at SS on 11 of the top's input port paths, counted from
-       a slice register 9.5 ps later than the top's own reference; partition
-       budgets miss at the safety partition's ports, three slices' input
-       setup, the slices' input hold at FF and every slice's output hold
+     - the flat design meets setup (+1.5 ps at SS) and hold (+4.0 ps at FF);
+       the partitions' written budgets miss at the safety partition's ports,
+       three slices' input setup, the slices' input hold at FF and the
+       slices' output hold
      - release run 2
    * - utilization
      - slice 61.6%, safety partition 64.4% in the final databases, against

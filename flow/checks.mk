@@ -31,12 +31,13 @@ project-checks-dry: flat-timing-dry reset-x-check-rtl reset-x-check-dry utilizat
 
 # Flat timing: one sta session for each mode and corner. Every session runs, and the target
 # fails after them if any failed.
-# $(1) netlist of a level, $(2) its SPEF or nothing, $(3) output folder, $(4) DRY
+# $(1) netlist of a level, $(2) its SPEF or nothing, $(3) output folder, $(4) DRY, $(5) folder of
+# the top's hand-off SDC files or nothing for the top's own SDC
 define flat_sessions
 	@mkdir -p $(3)
 	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  MODE=$$mode CORNER=$$corner TOP=$(CHECK_TOP) PARTITIONS="$(CHECK_PARTITIONS)" DRY=$(4) \
-	  OUT=$(3)/$${mode}_$$corner \
+	  OUT=$(3)/$${mode}_$$corner $(if $(5),SDC=$(5)/$(CHECK_TOP).$${mode}_$$corner.sdc) \
 	  $(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),NETLIST_$(level)=$(call $(1),$(level)) \
 	    $(if $(2),SPEF_$(level)=$(call $(2),$(level),$$corner))) \
 	  sta -no_init -exit -threads $(CHECK_THREADS) flow/checks/flat_timing.tcl > $(3)/$${mode}_$$corner.log 2>&1 \
@@ -50,8 +51,14 @@ final_db      = $(FULL_$(1))/layout/final.odb
 synth_netlist = build/$(1)/synth.v
 flow_db       = build/$(1)/$(CHECK_STAGE).odb
 
-flat-timing:
-	$(call flat_sessions,final_netlist,final_spef,$(CHECK_OUT)/flat,0)
+# The full run reads the top's hand-off SDC of each mode and corner, whose port delays name the
+# reference registers that the top's own sign-off took. Read on the flat netlist, the top's SDC
+# would take the register nearest the mean over the partitions' registers too: a slice register,
+# 9.5 ps later at SS than the top's own in release run 2.
+FLAT_SDC := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  build/handoff/$(CHECK_TOP)/$(CHECK_TOP).$(mode)_$(corner).sdc))
+flat-timing: $(FLAT_SDC)
+	$(call flat_sessions,final_netlist,final_spef,$(CHECK_OUT)/flat,0,build/handoff/$(CHECK_TOP))
 
 flat-timing-dry:
 	$(call flat_sessions,synth_netlist,,$(CHECK_OUT)/flat_dry,1)

@@ -19,7 +19,7 @@ $(HANDOFF)/vt_monitor/%: views/%
 define handoff_rules
 handoff-$(1): $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(mode)_$(corner).sdc))
 
 $(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
 	@mkdir -p $$(@D)
@@ -42,9 +42,14 @@ $(HANDOFF)/$(1)/$(1)_%.spef: build/$(1)/final.odb
 	@mkdir -p $$(@D)
 	cp build/$(1)/final.spef $$@
 
-$(HANDOFF)/$(1)/$(1).%.sdc: build/$(1)/final.odb constraints/$(1).%.sdc flow/handoff_sdc.tcl flow/common.tcl
+# One SDC for each mode and corner: a port budget counts from the register nearest the mean clock
+# arrival at that corner, and at FF the register chosen at SS arrives 31 ps before the mean (release
+# run 2), which would read hold misses that sign-off does not have.
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+$(HANDOFF)/$(1)/$(1).$(mode)_$(corner).sdc: build/$(1)/final.odb constraints/$(1).$(mode).sdc flow/handoff_sdc.tcl flow/common.tcl
 	@mkdir -p $$(@D)
-	$$(call run_stage,$(1),handoff_sdc_$$*,MODE=$$* SDC=$$@ $(OPENROAD) -no_init -exit flow/handoff_sdc.tcl)
+	$$(call run_stage,$(1),handoff_sdc_$(mode)_$(corner),MODE=$(mode) CORNER=$(corner) SDC=$$@ $(OPENROAD) -no_init -exit flow/handoff_sdc.tcl)
+))
 endef
 
 $(foreach level,$(ROUTED),$(eval $(call handoff_rules,$(level))))

@@ -294,6 +294,28 @@ to ``slice_in_lane[635]`` at -7.9 ps, where the top alone signs off at
 ``flat-timing``). The keep-out check, which found 12 nets over the sensor's
 halo in top route 14, passes on this run.
 
+The flat run's misses were all on the top's input ports, and came from
+its reference: read on the flat netlist, the top's SDC counts its port
+delays from the register nearest the mean over every register, which there
+is a slice register (``u_slice3/u_primary/beat_select[123]``, 594.5 ps at
+SS) where the top alone takes its own ``tgt0_data[221]`` (585.0 ps in
+both). The flat check now reads the top's hand-off SDC, in which every
+reference is resolved on the top's final database. Resolved at SS alone,
+that file made the flat run miss hold at FF by 19.3 ps on 19 input ports,
+since at FF the register chosen at SS is clocked 31 ps before the mean, so
+``make handoff`` now writes one SDC for each mode and corner. Read back on
+the hand-off views, the top gives its sign-off figures at SS (setup
++1.5 ps, hold +22.7 ps) and at FF (setup +231.3 ps, hold +10.3 ps). The
+flat check again, with those files::
+
+   PASS setup func SS     WNS 1.5 ps, TNS 0.0 ps, 0 failing endpoints
+   PASS hold func FF      WNS 4.0 ps, TNS 0.0 ps, 0 failing endpoints
+   PASS setup shift SS    WNS 6062.8 ps, TNS 0.0 ps, 0 failing endpoints
+   PASS hold shift FF     WNS 4.0 ps, TNS 0.0 ps, 0 failing endpoints
+
+The partitions' written budgets still miss (24 budget lines, pending row
+``flat-timing``), so the check fails.
+
 The own M4.W.3 check over the top's nested SRAMs (``make sram-pin-drc``,
 commit bcbf62a, run after the others on the same GDS) stands in for the
 DRC item that sign-off cannot judge there::

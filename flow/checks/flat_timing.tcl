@@ -31,8 +31,9 @@ foreach level [concat $top $partitions] {
   if {$spef($level) eq "" && !$dry} { stop input "no parasitics given for $level" }
   if {$spef($level) ne "" && ![file exists $spef($level)]} { stop input "$spef($level) missing" }
 }
-set sdc constraints/$top.$mode.sdc
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$top.$mode.sdc"}]
 if {![file exists $sdc]} { stop input "$sdc missing" }
+puts "Constraints: $sdc"
 if {$dry} {
   puts "Dry run: [join [lmap level [concat $top $partitions] {set netlist($level)}] {, }] without parasitics, ideal clocks"
 }
@@ -182,6 +183,8 @@ foreach {side check} {max setup min hold} {
 # Port budgets. The partition's SDC puts each port's budget against the mean clock arrival at
 # its own registers, so the same reference is taken here, per clock. SRAMs are left out of the
 # mean, as signoff leaves out every block. An ideal clock has no reference.
+# The hand-off SDC sources nothing, so the arrival helpers are read here
+if {[info commands ::clock_arrival::latencies] eq ""} { source /opt/signoff/sdc.tcl }
 set means [dict create]
 dict for {clock pins} [::clock_arrival::latencies [array names macro_lib]] {
   dict for {pin corners} $pins {
