@@ -483,9 +483,11 @@ Node 6, sensor
      - ``SENSOR_CFG``
      - RW
      - [15:0] configuration, [0] enables readings. A write is passed to the
-       macro, which samples it on ``ring_clk``. While ``rst_n`` and
-       ``ring_rst_n`` are both asserted the macro is written with 0. A ring
-       reset alone leaves the macro's configuration as it is.
+       macro, which samples it on ``ring_clk``. When ``rst_n`` and
+       ``ring_rst_n`` are asserted together for at least four ``ring_clk``
+       cycles, the macro is written with 0. After a shorter overlap it may
+       keep its configuration. A ring reset alone leaves the macro's
+       configuration as it is.
      - 0
      - ring
    * - 0x002

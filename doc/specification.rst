@@ -286,11 +286,12 @@ this (*Coupeville-SXB verification*, section Netlist checks).
 
 At power-up the first ``ring_clk`` edge samples the interface's registers
 before any reset has acted, and could write a random configuration into the
-macro. While both resets are asserted, the interface therefore writes 0, the
-reset value of ``SENSOR_CFG``, into the macro on every ``ring_clk`` edge. The
-fabric reset reaches the ring domain through a two-flop synchronizer, so both
-resets must be asserted together for at least four ``ring_clk`` cycles at
-power-up. A ring reset alone leaves the macro as it is.
+macro. Once the fabric reset has crossed into the ring domain through a
+two-flop synchronizer, the interface therefore writes 0, the reset value of
+``SENSOR_CFG``, into the macro on every ``ring_clk`` edge while the ring reset
+is also asserted. Both resets must overlap for at least four ``ring_clk``
+cycles for the macro to be written, and at power-up they must. A ring reset
+alone leaves the macro as it is.
 
 Route table
 ===========
