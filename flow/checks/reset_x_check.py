@@ -22,11 +22,12 @@ def ports_of(top, files, rtl):
     with tempfile.TemporaryDirectory() as folder:
         output = os.path.join(folder, "ports.json")
         if rtl:
-            # Kit cells inside the wrappers and the macro models are read as black boxes
+            # Kit cells inside the wrappers and the macro models are read as black boxes, and the
+            # boundary assertions are left out, since only the ports are read
             seq = glob.glob(os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib"))
             reader = "; ".join([f"read_liberty -lib {path}" for path in seq] +
                                [f"read_verilog -lib {path}" for path in sorted(glob.glob("views/*.v"))] +
-                               [f"read_slang --top {top} {' '.join(files)}"])
+                               [f"read_slang --ignore-assertions --top {top} {' '.join(files)}"])
         else:
             reader = f"read_verilog {' '.join(files)}; hierarchy -top {top}"
         subprocess.run(["yosys", "-q", "-p", f"{reader}; write_json {output}"], check=True,
