@@ -1593,6 +1593,11 @@ targets and ``make project-checks-dry`` the dry ones.
      - ``flat_timing.tcl``
      - Setup and hold slack of the flat design are not negative, and every
        partition port meets its written budget, in each mode and corner
+   * - ``flat-trace``
+     - ``flat_timing.tcl``
+     - Reports the worst setup and hold path through each pin named in
+       ``TRACE_PINS``, in place of the budget lines; fails on a name that is
+       no pin and on a pin that no timed path crosses
    * - ``reset-x-check``
      - ``reset_x_check.py``
      - No control output of ``sxb_top`` is unknown after reset

@@ -17,7 +17,7 @@ CHECK_STAGE ?= place
 SCAN_SHIFTS     := $(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),scan-shift-$(level))
 SCAN_SHIFTS_DRY := $(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),scan-shift-dry-$(level))
 
-.PHONY: project-checks project-checks-dry flat-timing flat-timing-dry reset-x-check reset-x-check-rtl \
+.PHONY: project-checks project-checks-dry flat-timing flat-trace flat-timing-dry reset-x-check reset-x-check-rtl \
   reset-x-check-dry utilization-check utilization-check-dry slvt-check slvt-check-dry sensor-supply-check \
   sensor-supply-dry keepout-check keepout-check-dry feedthrough-check feedthrough-check-dry own-check-cases \
   scan-port-check scan-port-check-dry sensor-interface-check sensor-interface-case \
@@ -32,11 +32,12 @@ project-checks-dry: flat-timing-dry reset-x-check-rtl reset-x-check-dry utilizat
 # Flat timing: one sta session for each mode and corner. Every session runs, and the target
 # fails after them if any failed.
 # $(1) netlist of a level, $(2) its SPEF or nothing, $(3) output folder, $(4) DRY, $(5) folder of
-# the top's hand-off SDC files or nothing for the top's own SDC
+# the top's hand-off SDC files or nothing for the top's own SDC, $(6) partition pins to trace in
+# place of the budget lines, or nothing
 define flat_sessions
 	@mkdir -p $(3)
 	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  MODE=$$mode CORNER=$$corner TOP=$(CHECK_TOP) PARTITIONS="$(CHECK_PARTITIONS)" DRY=$(4) \
+	  MODE=$$mode CORNER=$$corner TOP=$(CHECK_TOP) TRACE_PINS='$(6)' PARTITIONS="$(CHECK_PARTITIONS)" DRY=$(4) \
 	  OUT=$(3)/$${mode}_$$corner $(if $(5),SDC=$(5)/$(CHECK_TOP).$${mode}_$$corner.sdc) \
 	  $(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),NETLIST_$(level)=$(call $(1),$(level)) \
 	    $(if $(2),SPEF_$(level)=$(call $(2),$(level),$$corner))) \
@@ -59,6 +60,12 @@ FLAT_SDC := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
   build/handoff/$(CHECK_TOP)/$(CHECK_TOP).$(mode)_$(corner).sdc))
 flat-timing: $(FLAT_SDC)
 	$(call flat_sessions,final_netlist,final_spef,$(CHECK_OUT)/flat,0,build/handoff/$(CHECK_TOP))
+
+# The worst path of each side through chosen partition pins in the flat design of the full runs,
+# for tracing budget lines: make flat-trace TRACE_PINS='u_slice3/rst_n' FLAT_MODES=func FLAT_CORNERS=SS
+flat-trace: $(FLAT_SDC)
+	$(if $(strip $(TRACE_PINS)),,$(error flat-trace: name the pins in TRACE_PINS))
+	$(call flat_sessions,final_netlist,final_spef,$(CHECK_OUT)/flat_trace,0,build/handoff/$(CHECK_TOP),$(TRACE_PINS))
 
 flat-timing-dry:
 	$(call flat_sessions,synth_netlist,,$(CHECK_OUT)/flat_dry,1)

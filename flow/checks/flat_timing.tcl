@@ -180,6 +180,31 @@ foreach {side check} {max setup min hold} {
   report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/${check}_paths.rpt
 }
 
+# Tracing: with TRACE_PINS set, the run reports the worst path of each side through each named
+# pin, in place of the budget lines. A name that is no pin, or a pin that no timed path crosses,
+# fails.
+if {[info exists ::env(TRACE_PINS)] && [llength $::env(TRACE_PINS)]} {
+  file delete $out/trace.rpt
+  foreach name $::env(TRACE_PINS) {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { stop trace "$name is no pin of the flat design" }
+    set sides {}
+    foreach side {max min} {
+      # The helper runs its body in a scope of its own, so the pin goes in as a value
+      with_output_to_variable text [list report_checks -through $pin -path_delay $side \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1]
+      if {[regexp {slack \((MET|VIOLATED)\)} $text]} { lappend sides $side }
+      set file [open $out/trace.rpt a]
+      puts $file "=== $side through $name\n$text"
+      close $file
+    }
+    if {![llength $sides]} { stop trace "no timed path through $name" }
+  }
+  result trace 1 "[llength $::env(TRACE_PINS)] pins, paths in $out/trace.rpt"
+  puts "flat timing $mode $corner: $failures failures"
+  exit [expr {$failures > 0}]
+}
+
 # Port budgets. The partition's SDC puts each port's budget against the mean clock arrival at
 # its own registers, so the same reference is taken here, per clock. SRAMs are left out of the
 # mean, as signoff leaves out every block. An ideal clock has no reference.
