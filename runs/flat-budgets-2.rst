@@ -91,10 +91,13 @@ budgets:
   570.2 ps, through three hold buffers in the top's feed (314.7 ps at SS) and
   a wire buffer, it reaches the slice's pin at about 1,201 ps, 647 ps after
   the slice's mean of 554.0 ps. The flat design holds this path by 269.9 ps
-  at FF in both modes, where those buffers add 103.1 ps, so it does not
-  need them;
-  the top's run with the partitions' views does not show why its hold repair
-  placed them, and that was not traced.
+  at FF in both modes, where those buffers add 103.1 ps. The buffered net
+  also feeds an AND gate of the same feed (``u_feed3/_346_``) into the
+  feed's own ``slice_in_valid[3]`` register, which is clocked 127.2 ps after
+  the launching register at FF and holds by 75.9 ps with the buffers (traced
+  the same way, ``TRACE_PINS='u_boundary.u_feed3\/_346_/A'``, func at FF).
+  The hold repair put the buffers ahead of that branch, so the slice's pin
+  carries them too.
 * ``u_slice2/test_lane[66]``: launched by a feed register clocked at
   605.5 ps, through five wire buffers across the die.
 * ``u_slice3/out_lane[158]`` and ``u_slice2/out_lane[147]``: each ends on a
