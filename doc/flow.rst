@@ -68,6 +68,15 @@ touched date. Every OpenROAD session runs ``set_thread_count`` from the make
 variable ``THREADS`` (4 by default), which is part of the stamp, because a
 placement repeats exactly only at the same thread count.
 
+The safety partition repeats only up to the global route stage's last
+legalization. Built twice from the same stamps (release run 2, and again
+from commit 0bbc689), its databases were equal through the clock tree, and
+the global route stage's logs agreed in every count and slack up to its
+legalization of the last hold buffers within 10 x 2 um. That failed in both
+builds, on six cells in one and seven in the other, not the same ones; the
+stage then legalizes without the limit, and its database and the detailed
+route's differ. The cause inside that step was not found.
+
 Synthesis
 =========
 

@@ -17,7 +17,7 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 | Fabric clock, slice at sign-off (routed, extracted, ECO stage) | setup and hold met | met in both modes at SS, TT and FF: setup +10.2 ps at SS (`u_primary/u_route_table` to `slot_lane[39]`), hold +6.3 ps at FF, output budgets met (+13.1 ps at SS); the ECO stage ran in two passes on slice route 6 (one pass: -1.2 ps on one endpoint; slice route 6 without it: -14.2 ps) | release run 2 (an empty build folder; the same figures as slice route 7, slice ECO 2 and release run 1), full `signoff run` | e102f59 |
 | Slice, other sign-off checks | SIGNOFF PASS | SIGNOFF PASS, 27 checks; static drop 0.47% (limit 0.5%), no router marker, DRC, LVS, equivalence, gate-level simulation, clocks (sign-off skew 53.1 ps with the slot registers launched early on purpose, insertion 316.9 ps at SS), crossings, power (24.3 mW), mutants and the die-area goal pass; every scan chain shifts on the final database | release run 2 (the same figures as slice route 7 and release run 1; its `--release` run passed as well), full `signoff run`, `make release-sxb_slice` and `make scan-shift-sxb_slice` | e102f59, cf90cd1 |
 | Fabric clock, safety placement | WNS at least -47 ps | +68.6 ps | safety route 1 (placement) | 70666c7 |
-| Fabric clock, safety partition at sign-off (extracted, every mode and corner) | setup and hold met | setup +6.1 ps, hold +5.1 ps (+16.3 ps and +6.5 ps in release run 1, +6.6 ps and +6.0 ps in safety route 11; the partition's routes do not repeat between builds), met in both modes at SS, TT and FF; the compare inputs carry the 15 ps minimum that each slice holds its compare outputs for (-7.8 ps at FF in safety route 9 with a zero minimum) | release run 2 (an empty build folder), full `signoff run` | e102f59 |
+| Fabric clock, safety partition at sign-off (extracted, every mode and corner) | setup and hold met | setup +6.1 ps, hold +5.1 ps (+16.3 ps and +6.5 ps in release run 1, +6.6 ps and +6.0 ps in safety route 11; the partition's builds repeat only up to the global route stage's last legalization: *Physical flow*, section Stages), met in both modes at SS, TT and FF; the compare inputs carry the 15 ps minimum that each slice holds its compare outputs for (-7.8 ps at FF in safety route 9 with a zero minimum) | release run 2 (an empty build folder), full `signoff run` | e102f59 |
 | Safety partition, other sign-off checks | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with no router marker (one in safety route 9); crossings pass with the pattern command checked as a qualified crossing; every scan chain shifts on the final database; the `--release` run passed (29 checks) | release run 2, full `signoff run`, `make release-sxb_safety` and `make scan-shift-sxb_safety` | e102f59, cf90cd1 |
 | Fabric clock, top placement and clock tree (partitions as abstracts) | WNS at least -47 ps at placement | +40.0 ps at placement, -42.0 ps after the clock tree (slice 0's reset copy to the egress valids), hold met at SS and FF (+20.9, +7.7 ps); the scan ports' setup is a proven false path in the functional mode (they missed by 195.5 ps before, top route 3) | top route 5 (release build, routed views) | 0072979 |
 | Fabric clock, top at global route (routed partitions' views) | met at sign-off | setup +20.0 ps at SS after repair (-9.4 ps before it); hold +13.5 ps at SS and +10.0 ps at FF; the route converges in 13 extra rounds and repeats from a fresh session (top route 5: -154.7 ps, hold -24.2 ps at FF) | top global route 2, on the views of slice route 5 and safety route 7 | f220a81 |
