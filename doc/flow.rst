@@ -70,12 +70,19 @@ placement repeats exactly only at the same thread count.
 
 The safety partition repeats only up to the global route stage's last
 legalization. Built twice from the same stamps (release run 2, and again
-from commit 0bbc689), its databases were equal through the clock tree, and
-the global route stage's logs agreed in every count and slack up to its
-legalization of the last hold buffers within 10 x 2 um. That failed in both
-builds, on six cells in one and seven in the other, not the same ones; the
-stage then legalizes without the limit, and its database and the detailed
-route's differ. The cause inside that step was not found.
+from commit 0bbc689), its databases were equal through the clock tree. In
+four more runs of the global route stage on release run 2's clock tree
+database, with a database written after each step, the second hold pass
+(``repair_timing -hold``) wrote databases whose bytes differ from run to
+run, while every cell's name, master, place, orientation and connections,
+in order, are equal, up to the last legalization. That legalization, within
+10 x 2 um, then failed on four to seven cells, not the same ones from run to
+run (six and seven in the two builds). Read from any of the four runs'
+databases in a session of its own, it failed on the same four cells every
+time. The stage then legalizes without the limit, so its database and the
+detailed route's differ between builds. Running the last legalization in a
+session of its own would likely make the stage repeat; the flow does not do
+that, since the change restamps the global route stage of every level.
 
 Synthesis
 =========
