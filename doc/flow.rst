@@ -80,7 +80,9 @@ in order, are equal, up to the last legalization. That legalization, within
 run (six and seven in the two builds). Read from any of the four runs'
 databases in a session of its own, it failed on the same four cells every
 time. The stage then legalizes without the limit, so its database and the
-detailed route's differ between builds. Running the last legalization in a
+detailed route's differ between builds. The build from commit 0bbc689 ended
+its full ``signoff run`` with SIGNOFF PASS as well, setup +6.4 ps and hold
++5.4 ps (+6.1 and +5.1 ps in release run 2). Running the last legalization in a
 session of its own would likely make the stage repeat; the flow does not do
 that, since the change restamps the global route stage of every level.
 
