@@ -23,7 +23,7 @@ Figures before routing are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 2
 | Fabric clock, top at global route (routed partitions' views) | met at sign-off | setup +20.0 ps at SS after repair (-9.4 ps before it); hold +13.5 ps at SS and +10.0 ps at FF; the route converges in 13 extra rounds and repeats from a fresh session (top route 5: -154.7 ps, hold -24.2 ps at FF) | top global route 2, on the views of slice route 5 and safety route 7 | f220a81 |
 | Fabric clock, top at sign-off (routed, extracted, ECO stages, partitions as their views) | setup and hold met | met at every corner and mode: setup +1.5 ps at SS (`ini0_data[155]` to `slice_in_lane[635]`), hold +10.3 ps at FF (routed before the ECO stages: -44.6 ps at SS, against +13.1 ps at global route) | release run 2, full `signoff run` | d443215 |
 | Top, other sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: open is DRC alone, 1,440 M4.W.3 markers at the SRAM-grid via pads inside the nested SRAMs ('tool:' row); electrical (no pin over the slew limit after the clock ECO stage; worst 0.306 ns), routing (no marker), LVS, drop, clocks (clk port skew 44.7 ps at FF, limit 46.9 ps), structure, equivalence, placement and taps, crossings with the corrected lists, grid, parasitics, bench, coverage, mutants (28 of 30 and 20 of 20), gate-level simulation, power (147.9 mW), macros, SDC and exceptions pass | release run 2, full `signoff run` | d443215 |
-| Flat timing across the levels | setup and hold met, partition budgets held | setup +1.5 ps at SS and hold +4.0 ps at FF, met in both modes, with the top's port delays from its hand-off SDC of each mode and corner (the top's own SDC on the flat netlist takes a slice register as reference and read -7.9 ps); budgets miss at the safety partition's ports, three slices' input setup, the slices' input hold at FF and the slices' output hold, six of them traced to the top's paths (run record Flat budgets 2) | `make flat-timing` on the full runs of release run 2 | c014e86 |
+| Flat timing across the levels | setup and hold met, partition budgets held | setup +1.5 ps at SS and hold +4.0 ps at FF, met in both modes, with the top's port delays from its hand-off SDC of each mode and corner (the top's own SDC on the flat netlist takes a slice register as reference and read -7.9 ps); budgets miss at the safety partition's ports, three slices' input setup, the slices' input hold at FF and the slices' output hold, six of them traced to the top's paths (run record *Flat budgets 2*) | `make flat-timing` on the full runs of release run 2 | c014e86 |
 | Global route overflow | none | safety 0 (6 extra rounds at 58% placement density; 447 at 65%), slice 0, top 0 after 13 extra rounds with M7 counted at its own tracks over the partitions (73 in top route 7) | safety route 7, slice route 5, top global route 2 | 966ae54, ab44a9a, f220a81 |
 | Sustained throughput per target | at least 0.99 beats per cycle | 1.000 | bench `+test=workload` | 0072979 |
 | Ingress to egress, no contention | at most 7 cycles | 6 | bench `+test=workload` | 0072979 |
@@ -55,7 +55,7 @@ This checkout holds the specification, the RTL at full size (frozen, with these 
 
 Closed: the specification and interface document, the review table (with a fresh review of the changed partition trees), the link and pipeline models, the RTL of every unit at full size and its freeze, the compare results' second register stage with its budgets (a mismatch reaches `fault_*` in 6 cycles at D = 1, inside the requirement's 7), the top-level testbench and the benches of the safety partition and the slice alone, the reference model, constraints by level and mode, the flow through placement at every level with scan chains stitched and simulated, the clock-tree, routing, ECO, final and GDS stages, the partitions' detailed routes with no marker, both partitions' register spread within 40 ps (slice 35.8 ps, safety 38.5 ps on extracted wires), the slice's slew limits, the safety partition's routing and static drop (0.38%/0.33%), the partitions' clock pins, DRC, LVS, equivalence, gate-level simulation, the slice's die-area goal, the top's clock trunk, grid and bump plan, the top's slew limits (with its clock ECO stage), the sensor's keep-out, supply and configuration interface, the scan shift of every chain of every level on its final database, the scan ports' functional-mode exception with its netlist proof, and the project's own sign-off-stage checks with their bad inputs.
 
-Open (each in `tb/pending`): the top's DRC, open as a limit of the `signoff` command; flat timing, which meets setup and hold across the levels but misses partition budgets, the traced ones on the top's side of the ports (release run 2); the utilization check, which fails on both partitions (61.6% and 64.4%); and the four-state reset check's RTL run, which Yosys and Icarus Verilog cannot read.
+Open (each in `tb/pending`): the top's DRC, open as a limit of the `signoff` command; flat timing, which meets setup and hold across the levels but misses partition budgets, the traced ones on the top's side of the ports (release run 2); the utilization check, which fails on both partitions (61.6% and 64.4%); and the four-state reset check's RTL run, which Icarus Verilog cannot read.
 
 Hand-off: `make handoff` builds the views that chip integration takes (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF of every level and its SDC for each mode and corner, and the sensor's views) into `build/handoff`, and `doc/integration.rst` tells an integrator how to use them. In release run 2 `make handoff` built them from that run's final databases (3 minutes with one SDC for each mode, and 7 minutes more for the SDC of each mode and corner). The exit criteria's figures on that run come from its project checks (`runs/release-2.rst`): the sensor's configuration interface closes against its Liberty at SS and FF (hold at FF 95.3 ps the least, against 80 ps), its rail is at 0.517%, the keep-out and the feedthrough pass, while the flat partition budgets fail. `runs/handoff-1.rst` holds the first such figures (top route 5).
 
