@@ -509,13 +509,14 @@ The build behind these views is not signed off. Each item below stands in
      - the flat design meets setup (+1.5 ps at SS) and hold (+4.0 ps at FF);
        the partitions' written budgets miss at the safety partition's ports,
        three slices' input setup, the slices' input hold at FF and the
-       slices' output hold
+       slices' output hold; the six traced misses lie on the top's side of
+       the ports (run record *Flat budgets 2*)
      - release run 2
    * - utilization
      - slice 61.6%, safety partition 64.4% in the final databases, against
        an accepted 60% and 62%
      - release run 2
    * - four-state reset, RTL run
-     - the check's RTL run cannot read the RTL (its run on the final
-       netlists passes)
+     - Icarus Verilog 13 cannot read the RTL for the check's RTL run (its
+       run on the final netlists passes)
      - release run 2
