@@ -72,9 +72,9 @@ The safety partition repeats only up to the global route stage's last
 legalization. Built twice from the same stamps (release run 2, and again
 from commit 0bbc689), its databases were equal through the clock tree. In
 four more runs of the global route stage on release run 2's clock tree
-database, with a database written after each step, the second hold pass
-(``repair_timing -hold``) wrote databases whose bytes differ from run to
-run, while every cell's name, master, place, orientation and connections,
+database, two of them writing a database after each step, the second hold
+pass (``repair_timing -hold``) wrote databases whose bytes differ between
+those two, while every cell's name, master, place, orientation and connections,
 in order, are equal, up to the last legalization. That legalization, within
 10 x 2 um, then failed on four to seven cells, not the same ones from run to
 run (six and seven in the two builds). Read from any of the four runs'
@@ -82,9 +82,13 @@ databases in a session of its own, it failed on the same four cells every
 time. The stage then legalizes without the limit, so its database and the
 detailed route's differ between builds. The build from commit 0bbc689 ended
 its full ``signoff run`` with SIGNOFF PASS as well, setup +6.4 ps and hold
-+5.4 ps (+6.1 and +5.1 ps in release run 2). Running the last legalization in a
-session of its own would likely make the stage repeat; the flow does not do
-that, since the change restamps the global route stage of every level.
++5.4 ps (+6.1 and +5.1 ps in release run 2). In two trial runs (scripts not
+kept) that wrote the database before the last legalization and ran that
+legalization, a full global route and the detailed route in sessions of
+their own, both failed the limit on the same four cells, and their DEFs
+after detailed routing were equal. The flow does not split the stage so:
+the change restamps the global route stage of every level, and its effect
+on timing was not measured.
 
 Synthesis
 =========
